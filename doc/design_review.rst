@@ -1,0 +1,225 @@
+Dracaenite-ZSU design review
+============================
+
+The plan of Dracaenite-ZSU was reviewed before design work began, by working
+concrete cases through it and recomputing its budgets. Every finding below
+is a case that failed in the plan as it stood. The plan was then fixed, and
+no requirement was eased. The Dracaenite-ZSU design specification describes
+the design after these fixes.
+
+In the tables, ``+test=NAME`` is a run of the top-level testbench,
+``make bench-lanes1`` runs the testbench built with ``LANES = 1``, and
+``make model`` runs the protocol models. Physical checks are project scripts
+or sign-off runs. A test or run marked planned does not exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - The bank clock gates were open only in LOAD, RUN and OUTPUT. The
+       last faces of a tile write after the unit has entered DRAIN, so their
+       writes got no clock edge and up to seven pairs were unloaded and
+       shaded with old counts.
+     - serious
+     - The gate is open at every read and write of its bank. DRAIN ends only
+       after the last write has landed.
+     - ``+test=workload`` and ``+test=tile_boundary`` with the last seven
+       beats of a tile on distinct pairs, on RTL and on the netlist
+       (planned)
+   * - DR-2
+     - Two faces on one pair, six beats apart. The first writes ``stencil``
+       and ``mode`` at the edge at which the second reads them, so the whole
+       read word is undefined. Only the stencil word and SPLIT were
+       forwarded, so the second face used a random form and slot select.
+       The kit's behavioural model returns old data, so a plain testbench
+       cannot see this.
+     - serious
+     - History entries hold the whole mode word beside the stencil word,
+       and the newest valid match overrides both.
+     - ``+test=same_pair`` at every distance from 1 to 8, with an SRAM model
+       that returns random data on a same-address read and write
+       (planned), and ``make model`` (planned)
+   * - DR-3
+     - The history had no valid bits and shifted only on results. After a
+       core reset it matched pair 0 with count 0, and after a tile it still
+       held that tile's last counts for the next tile's first faces.
+     - serious
+     - The history shifts in every cycle, bubbles included. Valid bits
+       clear at reset and at LOAD start.
+     - ``+test=tile_boundary``, ``+test=core_reset`` in mid-tile followed by
+       faces on pair 0, and ``make model`` across a tile boundary (planned)
+   * - DR-4
+     - The loop budget of 6.1 ns of logic and wire left out clock to Q,
+       setup and the derate. 7.5 - 0.22 - 0.34 - 1.05 x (0.44 + 6.1) gives
+       0.07 ns of slack instead of 1.2 ns, so rev B's zero stop would fail
+       setup with no means to resize.
+     - serious
+     - Logic and wire within 5.0 ns. The 1.2 ns slack is a target measured
+       on the routed rev A database.
+     - routed timing of the loop paths at the slow corner, recorded in runs/,
+       and rev B sign-off (planned)
+   * - DR-5
+     - Lane 1 evaluates the face plane one pixel to the right, so its x
+       offsets run from 8/16 to 23/16. In a 5-bit signed operand the
+       offset 22/16 wraps to -10/16, and two samples of every odd pixel got
+       a wrong depth.
+     - serious
+     - A 6-bit signed x operand for lane 1's face plane.
+     - ``+test=odd_pixel`` with nonzero dz/dx at the reset sample grid and
+       at the extreme offsets, checked against the model (planned)
+   * - DR-6
+     - With ``LANES = 1`` and ``rast_valid`` held high, a two-entry skid
+       filled in four cycles and lost the fifth beat. Stalling instead
+       would make a beat wait, and its odd pixel would write ten cycles
+       after acceptance.
+     - serious
+     - With ``LANES = 1`` every acceptance clears ``rast_ready``, so no beat
+       waits and the odd pixel writes at A+8.
+     - ``make bench-lanes1`` with valid held high and an assertion that
+       every write lands within 8 cycles of acceptance (planned)
+   * - DR-7
+     - The SRAM inputs need about 1.0 ns of hold (B_DIN, B_BM) and 0.85 ns
+       (addresses) at the slow corner. Port B driven straight from the loop
+       register failed hold by about 0.6 ns at the slow corner and 0.25 ns
+       at the fast corner, and rev B cannot add delay cells.
+     - serious
+     - Hold is repaired at both corners in rev A. Banks are clocked up to
+       0.3 ns ahead of the flops within the 0.6 ns skew limit, and the
+       channels keep room for delay cells.
+     - hold at the slow and fast corners in the sign-off run, first after
+       clock tree synthesis, and the project's skew script (planned)
+   * - DR-8
+     - The rev B tie bit drove eight sites, its write mux, a read-back gate
+       and a scan input, a fanout of 11 against the kit's 8 and about
+       0.32 pF over 1,700 um against the flop's 0.3 pF.
+     - serious
+     - A second spare flop takes the bit at LOAD start, and one spare
+       buffer per lane drives channel 3. The change stays within 30 gates.
+     - rev B sign-off (electrical checks and slack) and the gate count in
+       the rev B run record (planned)
+   * - DR-9
+     - The pocket of 283 by 137 um beside each mode macro lay outside the
+       100 um reach of the planned grid. A cell at (420, 5) was 218 um from
+       the nearest channel group.
+     - serious
+     - Group positions are computed from the free area, pockets included,
+       and a script checks the 100 um rule.
+     - spare coverage script on the placed and the final database, seen to
+       fail once with a group removed (planned)
+   * - DR-10
+     - A face anchored at the even pixel's center in 24 unsigned bits can
+       be out of range there while the odd pixel's samples are in range.
+     - lesser
+     - The beat carries a 26-bit signed anchor.
+     - ``+test=odd_pixel`` and the model (planned)
+   * - DR-11
+     - A ready that followed a registered last flag accepted the next
+       tile's first beat one cycle after the last one, and that beat then
+       waited over 1,000 cycles.
+     - lesser
+     - The next value of ready is cleared by the acceptance of the last
+       beat itself.
+     - ``+test=tile_boundary`` with ``rast_valid`` held high across the
+       boundary (planned)
+   * - DR-12
+     - A reset asserted just before an edge could let a neighbour take a
+       half-cleared beat.
+     - lesser
+     - Handshake outputs are held inactive in reset. The interface states
+       what happens in the cycle of assertion and each reset's minimum
+       length.
+     - ``+test=core_reset``, ``+test=ahb_reset`` and ``+test=reset_min``
+       (planned)
+   * - DR-13
+     - The single evaluate stage (products, carry-save tree, add, clamp,
+       700 um of gather wire) came to about 7.5 ns with derate and had no
+       margin.
+     - lesser
+     - Evaluation takes two stages, compare and select share one, and the
+       write stays at A+7.
+     - setup at the slow corner in the sign-off run (planned)
+   * - DR-14
+     - The six-row stack fitted the trial core only for a narrow range of
+       cell area.
+     - lesser
+     - The channels take up the difference when the core is sized at
+       freeze. The stack fits down to about 1,100 um of core height.
+     - the CI floorplan check of the placed design (planned)
+   * - DR-15
+     - With ``LANES = 1`` the one lane gathers from both banks across the
+       corridor, and any extra stage breaks the eight-cycle bound.
+     - lesser
+     - None for the layout, because ``LANES = 2`` is built. The floorplan is
+       redone and the bound checked again if ``LANES = 1`` is chosen.
+     - ``make bench-lanes1`` for the bound in RTL (planned)
+
+Second reading
+--------------
+
+A second reading of the fixed plan found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-16
+     - A face six cycles behind another on the same pixel reads its mode
+       word at A+1, at the edge of the first face's write. The select at
+       A+5 uses FORM and SLOT from that undefined word, before forwarding
+       can correct it at A+6.
+     - serious
+     - Collision capture. At each read edge the lane registers a
+       same-address write and the port B write data, and the corrected
+       word is taken from that data.
+     - ``+test=same_pair`` with the collision SRAM model (planned)
+   * - DR-17
+     - Rev B's tie gate sits in the A+5 test-and-select stage, which had no
+       slack reserved for it, so rev B could fail setup there.
+     - serious
+     - A setup reserve of 1.2 ns on the A+5 paths through the eight tie
+       sites, checked on the routed database by a project script. Open until
+       routing.
+     - project script on the routed database (planned)
+   * - DR-18
+     - A tile that no face touches never leaves RUN, because only a
+       last-flagged beat ends it.
+     - serious
+     - Every tile ends with a last-flagged beat, and its coverage may be
+       zero.
+     - ``+test=empty_tile`` (planned)
+   * - DR-19
+     - The slope scale was open, and two readings of it differed by a factor
+       of 16 in every sample depth.
+     - serious
+     - A slope's least significant bit is one depth unit per 1/16 pixel,
+       and no bit is rounded before the clamp, as the interface states.
+     - ``+test=odd_pixel`` and the model (planned)
+   * - DR-20
+     - An AHB write in the first cycle after ``ahb_hresetn`` was released
+       was lost but answered OKAY.
+     - serious
+     - The address-phase flops are reset by the raw ``ahb_hresetn``, and
+       the data phase is stalled until the slave is out of reset.
+     - ``+test=ahb_reset`` and ``+test=registers`` with HREADY driven by
+       another slave (planned)
+   * - DR-21
+     - Compressed counts had no meaning for an explicit pixel, so a hub that
+       loaded one with SPLIT = 0 gave undefined counts.
+     - lesser
+     - Explicit pixels are always split and written with SPLIT = 1. One
+       loaded with SPLIT = 0 sets STATUS.LOAD_ERR and is taken as split.
+     - ``+test=compression`` (planned)
