@@ -196,7 +196,9 @@ Each pixel is described by a 16-bit mode word, four 32-bit depth words and a
 
 A sample's stored depth is the plane of its slot evaluated at its position
 (planar form), its own word (explicit form), or 2^24 - 1 (planar form with
-PLANES = 0).
+PLANES = 0). The slot bits are used as loaded whenever PLANES is not 0, so a
+sample of slot 1 in a pixel with PLANES = 1 evaluates depth words 2 and 3. A
+hub must load slot bits of 0 in such a pixel.
 
 .. list-table:: Stencil word
    :header-rows: 1
@@ -318,7 +320,8 @@ Registers
 ---------
 
 The registers are 32-bit words on the AHB-Lite slave. Only word accesses
-(HSIZE = 2) are supported. Any other size gets an ERROR response and changes
+(HSIZE = 2) are supported, and address bits 1:0 are ignored. SEQ transfers
+are taken like NONSEQ. Any other size gets an ERROR response and changes
 nothing. An unmapped address reads 0 and ignores writes.
 
 .. list-table::
@@ -362,7 +365,9 @@ nothing. An unmapped address reads 0 and ignores writes.
      - BEAT_COUNT
      - RO
      - 0
-     - bits 15:0 face beats accepted since the last LOAD start
+     - bits 15:0 face beats accepted since the last LOAD start, so with
+       ENABLE held at 1 a finished tile's count is cleared as the next tile
+       starts
 
 CTRL and SAMPLE_POS act through the working copies taken at LOAD start. A
 write in mid-tile therefore changes nothing in the current tile, and clearing
@@ -390,8 +395,17 @@ the register handshake see it.
     low, and a beat that was offered by the unit is withdrawn. The SRAM
     contents are not cleared. A tile that was in progress is abandoned, and
     the next tile starts with a full LOAD. An AHB access that finds the core
-    in reset, or during which the core reset is asserted, ends with an ERROR
-    response and changes no register.
+    in reset ends with an ERROR response and changes no register. An access
+    during which the core reset is asserted ends with an ERROR response too,
+    except when the reset is asserted within the last three ``ahb_hclk``
+    cycles before the response, which is too late for the synchronizer to
+    show it. That access may end OKAY, with the data of a read taken before
+    the reset. Either way the reset leaves every register at its reset value.
+    An access caught by a core reset waits until the core leaves reset, so a
+    stopped ``core_clk`` holds the bus. After ``core_rst_n`` is released, the
+    AHB side still sees the core in reset for up to four ``core_clk`` and
+    four ``ahb_hclk`` cycles, and an access that starts in that window ends
+    with ERROR.
 
 ``ahb_hresetn`` alone
     returns the AHB slave to idle and leaves the core running, with its
