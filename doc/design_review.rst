@@ -43,8 +43,10 @@ Plan review
        The kit's behavioural model returns old data, so a plain testbench
        cannot see this.
      - serious
-     - History entries hold the whole mode word beside the stencil word,
-       and the newest valid match overrides both.
+     - At the read edge the lane registers whether port B writes the same
+       address, and then takes the port B write data in place of DOUT for
+       both words. The history forwards per-sample counts, and FORM, PLANES
+       and SLOT never change during RUN.
      - ``+test=same_pair`` at every distance from 1 to 8, with an SRAM model
        that returns random data on a same-address read and write
        (planned), and ``make model`` (planned)

@@ -401,8 +401,10 @@ the register handshake see it.
     cycles before the response, which is too late for the synchronizer to
     show it. That access may end OKAY, with the data of a read taken before
     the reset. Either way the reset leaves every register at its reset value.
-    An access caught by a core reset waits until the core leaves reset, so a
-    stopped ``core_clk`` holds the bus. After ``core_rst_n`` is released, the
+    The ERROR of an access caught by a core reset comes either once the AHB
+    side sees the reset or, where the core had not yet answered the request,
+    after the core leaves reset. In the second case a ``core_clk`` that stops
+    during the reset holds the bus. After ``core_rst_n`` is released, the
     AHB side still sees the core in reset for up to four ``core_clk`` and
     four ``ahb_hclk`` cycles, and an access that starts in that window ends
     with ERROR.

@@ -160,12 +160,12 @@ lane never stalls, so every beat moves one stage per cycle.
      - channels 1 to 3
    * - A+6
      - update
-     - The loop register takes the new stencil word and mode word.
+     - The loop register takes the four updated per-sample counts.
      - channel 3
    * - A+7
      - write
-     - Port B of ``stencil`` and ``mode`` writes the loop register, unless
-       the pixel's coverage is zero.
+     - The counts are recompressed and port B of ``stencil`` and ``mode``
+       writes the result, unless the pixel's coverage is zero.
      - channel 3
 
 Each channel sends a greater-than bit and an equality bit for four plane
@@ -176,9 +176,10 @@ Every bit of the plane evaluation is kept until the clamp. The face anchor
 is at most 2^25 in magnitude and the two products at most 2^19 x 23 and
 2^19 x 8, so the sum stays below 2^25 + 2^24 in magnitude and needs a
 27-bit signed adder. A stored plane (24-bit center, offsets of at most 8)
-fits a 26-bit signed sum. The offset operands are 5-bit signed, except the
-x offset of lane 1's face plane, which runs from 8/16 to 23/16 and takes a
-6-bit signed operand.
+fits a 26-bit signed sum. The x offset of the odd pixel's face plane runs
+from 8/16 to 23/16. Instead of a 6-bit signed operand, the lane adds a
+separate term of 16 x dzdx to the 4-bit offset's product, which gives the
+same sum exactly.
 
 Write latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,21 +216,23 @@ pair, accepted d cycles later, reads at A+d+1. Three cases follow:
 
 The lane therefore keeps the results of the last six cycles. The loop
 register holds the newest (d = 1) and the history in ``zsu_forward`` holds
-five more (d = 2 to 6). An entry holds a valid bit, the bank, the pair index,
-the stencil word and the whole mode word. The history shifts in every cycle,
+five more (d = 2 to 6). An entry holds a valid bit, the bank, the pair index
+and the four per-sample counts. No mode bits are forwarded, because FORM,
+PLANES, SLOT and the reserved bits never change during RUN and SPLIT is
+recomputed from the counts at every write. The history shifts in every cycle,
 bubbles included, so an entry leaves exactly when its write has landed. The
 valid bits clear at core reset and at LOAD start, so that no result reaches
 the next tile. With ``LANES = 1`` the same history serves both banks and the
 bank bit is part of the match.
 
-At A+6 the base word is the newest valid match among the loop register and
-the history, or the read word when nothing matches. The match vector is
-computed from pair indices at A+5 and registered, so the loop path is only
-the loop register, one mux level, the update logic and back. The update
-splits the base stencil word into four counts, adds each sample's delta
-modulo 256, checks whether the samples of each slot still agree and
-recompresses by the rule in the Dracaenite-ZSU interface, section "Stencil
-update".
+The read stencil word is split into four counts at A+5. At A+6 the base
+counts are the newest valid match among the loop register and the history,
+or the read counts when nothing matches. The match vector is computed from
+pair indices at A+5 and registered, so the loop path is only the loop
+register, one AND-OR level, an 8-bit increment or decrement per sample and
+back. The divergence check and the recompression by the rule in the
+Dracaenite-ZSU interface, section "Stencil update", sit after the loop
+register, in front of port B, so they are outside the loop.
 
 Collision capture
 ~~~~~~~~~~~~~~~~~
@@ -242,7 +245,7 @@ port B write data of ``stencil`` and ``mode``. After the capture flops, the
 stencil and mode words are the registered write data when the flag is set
 and DOUT otherwise. For d from 1 to 5 the mode word read is old, which is
 harmless because FORM, PLANES and SLOT never change during RUN. Only SPLIT
-and the stencil word change, and both are forwarded.
+and the counts change, and the counts are forwarded.
 
 Loop budget
 ~~~~~~~~~~~
