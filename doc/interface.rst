@@ -397,7 +397,7 @@ the register handshake see it.
     the next tile starts with a full LOAD. An AHB access that finds the core
     in reset ends with an ERROR response and changes no register. An access
     during which the core reset is asserted ends with an ERROR response too,
-    except when the reset is asserted within the last three ``ahb_hclk``
+    except when the reset is asserted within the last five ``ahb_hclk``
     cycles before the response, which is too late for the synchronizer to
     show it. That access may end OKAY, with the data of a read taken before
     the reset. Either way the reset leaves every register at its reset value.
@@ -406,8 +406,8 @@ the register handshake see it.
     after the core leaves reset. In the second case a ``core_clk`` that stops
     during the reset holds the bus. After ``core_rst_n`` is released, the
     AHB side still sees the core in reset for up to four ``core_clk`` and
-    four ``ahb_hclk`` cycles, and an access that starts in that window ends
-    with ERROR.
+    four ``ahb_hclk`` cycles, and an access that starts in that window may
+    end with ERROR.
 
 ``ahb_hresetn`` alone
     returns the AHB slave to idle and leaves the core running, with its
