@@ -1,0 +1,146 @@
+# Dracaenite-ZSU project checks
+
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+CHECKS := scripts/signoff
+CHECKS_WORK ?= build/checks
+CHECKS_THREADS ?= 1
+CHECKS_OPENROAD := ZSU_THREADS=$(CHECKS_THREADS) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
+
+# Layouts and netlists
+PLACED_ODB ?= build/zsu/placed.odb
+CTS_ODB ?= build/zsu/cts.odb
+FINAL_ODB ?= build/zsu/final.odb
+FINAL_GDS ?= build/zsu/final.gds
+FINAL_SPEF ?= build/zsu/final.spef_
+SCAN_NETLIST ?= build/zsu/scan.v
+SPARE_MAP ?= build/zsu/spare_cells.csv
+
+# The clock checks read the final layout, or CTS_ODB with estimated wires when CLOCK_ODB=$(CTS_ODB)
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_SPEF ?= $(FINAL_SPEF)
+
+PROJECT_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-loop-slack \
+    check-topmetal check-scan-shift
+CHECK_SELFTESTS := selftest-four-state selftest-clock-tree selftest-clock-slew selftest-spares \
+    selftest-loop-slack selftest-topmetal selftest-scan-shift
+
+.PHONY: check-project check-scripts-selftest $(PROJECT_CHECKS) $(CHECK_SELFTESTS)
+
+# Run every check and count the verdicts
+check-project:
+	@failed=""; \
+	for target in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-project: FAIL:$$failed"; exit 1; fi; \
+	echo "check-project: PASS"
+
+# Control outputs known after reset, in Icarus
+check-four-state:
+	$(CHECKS)/four_state.sh . $(CHECKS_WORK)/four_state
+
+# Insertion delay, skew and bank lead of core_clk at each corner
+check-clock-tree:
+	ZSU_ODB=$(CLOCK_ODB) ZSU_SPEF_STEM=$(CLOCK_SPEF) $(CHECKS_OPENROAD) $(CHECKS)/clock_tree.tcl
+
+# Clock-path slew, where the SDC limits it
+check-clock-slew:
+	ZSU_ODB=$(CLOCK_ODB) ZSU_SPEF_STEM=$(CLOCK_SPEF) $(CHECKS_OPENROAD) $(CHECKS)/clock_slew.tcl
+
+# Spare groups on the placed and the final database, and the spare-cell map
+check-spares:
+	@status=0; \
+	ZSU_ODB=$(PLACED_ODB) ZSU_SPARE_MAP=$(CHECKS_WORK)/spares/placed_spare_cells.csv \
+	    $(CHECKS_OPENROAD) $(CHECKS)/spares.tcl || status=1; \
+	ZSU_ODB=$(FINAL_ODB) ZSU_SPARE_MAP=$(SPARE_MAP) $(CHECKS_OPENROAD) $(CHECKS)/spares.tcl || status=1; \
+	exit $$status
+
+# Rev B reserve on the same-pixel loop and the tie sites
+check-loop-slack:
+	ZSU_ODB=$(FINAL_ODB) ZSU_SPEF=$(FINAL_SPEF)slow ZSU_REPORT=$(CHECKS_WORK)/loop_slack/worst_path.txt \
+	    $(CHECKS_OPENROAD) $(CHECKS)/loop_slack.tcl
+
+# No TopMetal2, and TM2.bR
+check-topmetal:
+	$(PYTHON_EXE) $(CHECKS)/topmetal.py $(FINAL_GDS) zsu
+
+# Shift through every scan chain
+check-scan-shift:
+	$(CHECKS)/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan_shift
+
+# Each check must fail on a bad input made from the current one
+SELFTEST := $(CHECKS_WORK)/selftest
+
+check-scripts-selftest:
+	@failed=""; \
+	for target in $(CHECK_SELFTESTS); do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-scripts-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "check-scripts-selftest: PASS"
+
+# Run a check that must fail, and find the failure that the bad input should cause
+# Arguments: name, command, pattern in its output
+define expect_failure
+	@mkdir -p $(SELFTEST)
+	@echo "selftest: $(1) on a bad input"
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+	    echo "selftest: $(1) FAIL (the check passed a bad input, see $(SELFTEST)/$(1).log)"; exit 1; \
+	fi
+	@grep -q -E '$(3)' $(SELFTEST)/$(1).log || { \
+	    grep -E '(PASS|FAIL)' $(SELFTEST)/$(1).log | tail -3; \
+	    echo "selftest: $(1) FAIL (the check failed without '$(3)')"; exit 1; }
+	@echo "selftest: $(1) PASS (failed with: $$(grep -m1 -E '$(3)' $(SELFTEST)/$(1).log))"
+endef
+
+# RTL whose rast_ready resets to X
+selftest-four-state:
+	rm -rf $(SELFTEST)/four_state_rtl
+	mkdir -p $(SELFTEST)/four_state_rtl
+	cp -r rtl design.json $(SELFTEST)/four_state_rtl/
+	sed -i "s/rast_ready <= 1'b0;/rast_ready <= 1'bx;/" $(SELFTEST)/four_state_rtl/rtl/zsu_input_queue.sv
+	grep -q "rast_ready <= 1'bx;" $(SELFTEST)/four_state_rtl/rtl/zsu_input_queue.sv
+	$(call expect_failure,four_state,$(CHECKS)/four_state.sh $(SELFTEST)/four_state_rtl $(SELFTEST)/four_state,rast_ready is x)
+
+# A macro clock pin behind four delay cells
+selftest-clock-tree:
+	ZSU_ODB=$(CLOCK_ODB) ZSU_TARGET='*u_stencil.u_macro/A_CLK' ZSU_DAMAGED=$(SELFTEST)/late_macro_clock.odb \
+	    $(CHECKS_OPENROAD) $(CHECKS)/selftest/insert_delay.tcl
+	$(call expect_failure,clock_tree,ZSU_CORNER=slow ZSU_ODB=$(SELFTEST)/late_macro_clock.odb ZSU_SPEF_STEM=$(CLOCK_SPEF) \
+	    $(CHECKS_OPENROAD) $(CHECKS)/clock_tree.tcl,late sink .*u_stencil.u_macro/A_CLK)
+
+# An SDC with a 50 ps clock-path limit
+selftest-clock-slew:
+	mkdir -p $(SELFTEST)
+	cp constraints/zsu.sdc $(SELFTEST)/tight_clock_slew.sdc
+	printf '\n# Clock-path slew\nset_max_transition -clock_path 0.05 [all_clocks]\n' >> $(SELFTEST)/tight_clock_slew.sdc
+	$(call expect_failure,clock_slew,ZSU_CORNER=slow ZSU_SLEW_MODE=func ZSU_SDC=$(SELFTEST)/tight_clock_slew.sdc \
+	    ZSU_ODB=$(CLOCK_ODB) ZSU_SPEF_STEM=$(CLOCK_SPEF) $(CHECKS_OPENROAD) $(CHECKS)/clock_slew.tcl,slew .* over 0.050 ns)
+
+# The final database without its most central spare group
+selftest-spares:
+	mkdir -p $(SELFTEST)
+	ZSU_ODB=$(FINAL_ODB) ZSU_DAMAGED=$(SELFTEST)/spare_group_removed.odb \
+	    $(CHECKS_OPENROAD) $(CHECKS)/selftest/remove_spare_group.tcl
+	$(call expect_failure,spares,ZSU_ODB=$(SELFTEST)/spare_group_removed.odb ZSU_SPARE_MAP=$(SELFTEST)/spare_cells.csv \
+	    $(CHECKS_OPENROAD) $(CHECKS)/spares.tcl,cells beyond 100 um)
+
+# A loop register behind eight delay cells
+selftest-loop-slack:
+	mkdir -p $(SELFTEST)
+	ZSU_ODB=$(FINAL_ODB) ZSU_TARGET='*u_update*result_count*/D' ZSU_DELAY_CELLS=8 \
+	    ZSU_DAMAGED=$(SELFTEST)/slow_loop.odb $(CHECKS_OPENROAD) $(CHECKS)/selftest/insert_delay.tcl
+	$(call expect_failure,loop_slack,ZSU_ODB=$(SELFTEST)/slow_loop.odb ZSU_SPEF=$(FINAL_SPEF)slow \
+	    $(CHECKS_OPENROAD) $(CHECKS)/loop_slack.tcl,under 1.2 ns: loop register .*result_count)
+
+# TopMetal2 lines, one pair too close
+selftest-topmetal:
+	mkdir -p $(SELFTEST)
+	$(PYTHON_EXE) $(CHECKS)/selftest/add_topmetal2.py $(FINAL_GDS) $(SELFTEST)/topmetal2.gds
+	$(call expect_failure,topmetal,$(PYTHON_EXE) $(CHECKS)/topmetal.py $(SELFTEST)/topmetal2.gds zsu,TM2.bR: 1 violations)
+
+# A scan netlist with one chain cut
+selftest-scan-shift:
+	mkdir -p $(SELFTEST)
+	$(PYTHON_EXE) $(CHECKS)/selftest/break_chain.py $(SCAN_NETLIST) $(SELFTEST)/broken_chain.v
+	$(call expect_failure,scan_shift,$(CHECKS)/scan_shift.sh $(SELFTEST)/broken_chain.v $(SELFTEST)/scan_shift,never reached)
