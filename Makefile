@@ -1,0 +1,35 @@
+# Dracaenite-ZSU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+NUM_CORES ?= 8
+SIGNOFF_CONFIG := signoff/zsu.toml
+
+include tb/bench.mk
+include flow/flow.mk
+include model/murphi/model.mk
+include scripts/signoff/signoff.mk
+
+.PHONY: help ci check-function check-early signoff lock
+
+help:
+	@echo "make ci          tests run on every landing (function checks, flow to global placement, early sign-off)"
+	@echo "make bench       testbench runs in Verilator"
+	@echo "make place       synthesis, floorplan and global placement"
+	@echo "make signoff     full rebuild to GDS and the complete sign-off run"
+	@echo "make model       protocol models (rumur), outside CI"
+
+# Update the locked limits
+lock:
+	signoff lock
+
+# Run the function checks
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# Hold the placed database to the constraints
+check-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
+
+ci: check-function check-early check-floorplan check-floorplan-test

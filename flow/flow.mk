@@ -1,0 +1,85 @@
+# Dracaenite-ZSU flow targets
+
+FLOW_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+NUM_CORES ?= 8
+LANES ?= 2
+FLOW_WORK := build/flow
+FLOW_VARIANT := lanes$(LANES)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/zsu/$(FLOW_VARIANT)
+FLOW_OUT := build/zsu$(if $(filter 2,$(LANES)),,_lanes$(LANES))
+FLOW_SYNTH := $(FLOW_OUT)/synth.v
+FLOW_FLOORPLAN := $(FLOW_RESULTS)/2_floorplan.odb
+FLOW_PLACED := $(FLOW_OUT)/placed.odb
+FLOW_SETTINGS := flow/config.mk constraints/zsu.sdc
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES)
+FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place place-report layout-image check-floorplan check-floorplan-test cts route final clean-flow
+
+# Synthesis
+synth: $(FLOW_SYNTH)
+
+$(FLOW_SYNTH): $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
+	@echo "flow: synthesis with LANES=$(LANES)"
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+
+# Floorplan, pins, macros and power grid
+floorplan: $(FLOW_FLOORPLAN)
+
+$(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(wildcard flow/*.tcl)
+	@echo "flow: floorplan"
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+# Global and detailed placement
+place: $(FLOW_PLACED)
+
+$(FLOW_PLACED): $(FLOW_FLOORPLAN)
+	@echo "flow: placement"
+	$(ORFS) clean_place
+	$(ORFS) place
+	cp $(FLOW_RESULTS)/3_place.odb $@
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) place-report
+
+# Placed timing at the slow corner in each mode
+place-report:
+	@for mode in func shift; do \
+	    echo "flow: placed timing in $$mode mode"; \
+	    ZSU_ODB=$(FLOW_PLACED) ZSU_MODE=$$mode ZSU_REPORTS=$(FLOW_OUT)/reports \
+	        $(FLOW_OPENROAD) scripts/report_timing.tcl || exit 1; \
+	done
+
+# Picture of the placed layout
+layout-image: $(FLOW_PLACED)
+	ZSU_ODB=$(FLOW_PLACED) ZSU_PNG=$(FLOW_OUT)/placed.png QT_QPA_PLATFORM=offscreen \
+	    $(FLOW_OPENROAD) flow/image.tcl
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(FLOW_PLACED)
+	@echo "flow: floorplan checks on $(FLOW_PLACED)"
+	ZSU_ODB=$(FLOW_PLACED) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with a flipped macro and a moved pin
+check-floorplan-test: $(FLOW_PLACED)
+	@echo "flow: floorplan checks on a damaged database, which must fail"
+	mkdir -p $(FLOW_WORK)/tests
+	ZSU_ODB=$(FLOW_PLACED) ZSU_DAMAGED=$(FLOW_WORK)/tests/damaged.odb \
+	    $(FLOW_OPENROAD) tests/cases/damage_floorplan.tcl
+	! ZSU_ODB=$(FLOW_WORK)/tests/damaged.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_WORK)/tests/damaged.log 2>&1
+	grep "FAIL macro .* faces" $(FLOW_WORK)/tests/damaged.log
+	grep "FAIL port .* lies on the" $(FLOW_WORK)/tests/damaged.log
+	@echo "flow: the damaged database failed as it should"
+
+# Later stages
+cts route final:
+	@echo "flow: the $@ stage is not written yet" >&2
+	@false
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
