@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainties, in func mode unless a row says otherwise.
+Placed figures use ideal clocks and estimated wires. Hold at placement is
+shown before any hold repair, which happens after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 16 12 9 9 9 9 7 9
+
+   * - run
+     - commit
+     - stage reached
+     - outline (core height)
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+   * - R1
+     - a1e94fa
+     - synthesis, LANES = 2 and 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 552,880 (LANES = 2)
+   * - R2
+     - aa58583
+     - detailed placement
+     - 1,360 um
+     - -0.29
+     - -0.56
+     - -0.32
+     - n/a
+     - n/a
+     - 606,919
+   * - R3
+     - aa58583
+     - trial global route
+     - 1,360 um
+     - not read
+     - not read
+     - not read
+     - 2 (Metal3)
+     - not run
+     - 606,919
+
+Records:
+
+* ``r1_synthesis.rst`` (R1): cell counts for both lane settings and the
+  merged-register fault of flat synthesis.
+* ``r2_placement.rst`` (R2, R3): placed timing by pipeline stage, the placer
+  settings and the trial global route.
+
+``placed.png`` is the placed layout of R2.

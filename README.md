@@ -1,0 +1,65 @@
+# Dracaenite-ZSU
+
+Dracaenite-ZSU is the multisample shadow-stencil unit of a flight-simulator
+image generator. It runs the stencil pass of depth-fail shadow volumes on 4x
+multisampled tiles of 32 by 16 pixels: the tile memory hub loads each tile's
+depth planes, modes and stencil counts, the rasterizer sends volume faces two
+pixels at a time, and the unit returns the updated counts to the hub and a
+per-sample shadow mask to the shading block. It is one flat block, `zsu`, in
+IHP SG13G2 at 133.3 MHz with twelve two-port SRAMs (two lanes of six).
+
+![Placed layout (run R2)](runs/placed.png)
+
+The specification is in [doc/](doc): the interface (ports, formats,
+registers, resets), the design plan with floorplan and clocking, the review
+table, the protocol models and the integration notes.
+
+## Status
+
+The RTL, reference model, testbench and protocol models are complete, and the
+flow runs from synthesis to placement on the planned floorplan. Clock tree,
+routing, GDS and the complete sign-off run are not done yet, so the block is
+**not signed off**. RTL freeze has not been declared. Revision B does not
+exist yet.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| Core clock | 7.5 ns (133.3 MHz) | placed WNS -0.29 ns, TNS -0.56 ns (placement target -0.375 ns) | R2, aa58583 |
+| Fabric clock | 20 ns | placed WNS +9.84 ns | R2, aa58583 |
+| Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | bench, 71abfdf |
+| Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | bench, 71abfdf |
+| Size | about 31,000 cells (limit 62,000) | 37,161 cells after synthesis | R1, a1e94fa |
+| Utilization | 53% | 59.9% placed on the trial core; outline resized, not yet rerun | R2, aa58583 |
+| Same-pixel loop slack | at least 1.2 ns | +4.26 ns placed, not yet routed | R2, aa58583 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | not measured (no clock tree yet) | |
+| Static IR drop | 3% | not measured | |
+| Spare cells | 3% of cell area, 100 um | not placed yet | |
+| Bench coverage | 90% lines and branches | 99.66% lines, 98.97% branches | signoff coverage, 71abfdf |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | signoff mutants, 71abfdf |
+
+Figures name the run in [runs/](runs) that made them. `signoff` figures come
+from `signoff run signoff/zsu.toml --only ...` on the named commit.
+
+## Tools
+
+The project needs the tools installed on an IHP SG13G2 design machine:
+Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`),
+Verilator 5, Icarus Verilog, KLayout, Python 3, and the machine's `signoff`
+command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff`
+is signed off. The protocol models need the Debian package `rumur`.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), synthesis to placement, early sign-off on the placed database, and the floorplan check with its failing case |
+| `make bench` | the eleven testbench runs in Verilator |
+| `make bench-lanes1` | the LANES = 1 testbench |
+| `make cases` | regenerates tests/cases from the reference model |
+| `make place` | synthesis, floorplan, power grid and placement |
+| `make check-project` | the project's own checks that `signoff` does not make |
+| `make model` | the Murphi models (outside CI) |
+
+Build results go to `build/`, which is not committed.
