@@ -33,8 +33,8 @@ Plan review
      - The gate is open at every read and write of its bank. DRAIN ends only
        after the last write has landed.
      - ``+test=workload`` and ``+test=tile_boundary`` with the last seven
-       beats of a tile on distinct pairs, on RTL and on the netlist
-       (planned)
+       beats of a tile on distinct pairs, on RTL, and gate-level simulation
+       of the same runs in the sign-off run (planned)
    * - DR-2
      - Two faces on one pair, six beats apart. The first writes ``stencil``
        and ``mode`` at the edge at which the second reads them, so the whole
@@ -48,8 +48,8 @@ Plan review
        both words. The history forwards per-sample counts, and FORM, PLANES
        and SLOT never change during RUN.
      - ``+test=same_pair`` at every distance from 1 to 8, with an SRAM model
-       that returns random data on a same-address read and write
-       (planned), and ``make model`` (planned)
+       that returns random data on a same-address read and write, and
+       ``make model`` (counterexample C-8 of the models document)
    * - DR-3
      - The history had no valid bits and shifted only on results. After a
        core reset it matched pair 0 with count 0, and after a tile it still
@@ -58,7 +58,8 @@ Plan review
      - The history shifts in every cycle, bubbles included. Valid bits
        clear at reset and at LOAD start.
      - ``+test=tile_boundary``, ``+test=core_reset`` in mid-tile followed by
-       faces on pair 0, and ``make model`` across a tile boundary (planned)
+       faces on pair 0, and ``make model`` across a tile boundary
+       (counterexample C-7)
    * - DR-4
      - The loop budget of 6.1 ns of logic and wire left out clock to Q,
        setup and the derate. 7.5 - 0.22 - 0.34 - 1.05 x (0.44 + 6.1) gives
@@ -75,9 +76,10 @@ Plan review
        offset 22/16 wraps to -10/16, and two samples of every odd pixel got
        a wrong depth.
      - serious
-     - A 6-bit signed x operand for lane 1's face plane.
+     - The odd pixel's x offset is taken in full, as the 4-bit offset's
+       product plus a separate term of 16 x dz/dx.
      - ``+test=odd_pixel`` with nonzero dz/dx at the reset sample grid and
-       at the extreme offsets, checked against the model (planned)
+       at the extreme offsets, checked against the model
    * - DR-6
      - With ``LANES = 1`` and ``rast_valid`` held high, a two-entry skid
        filled in four cycles and lost the fifth beat. Stalling instead
@@ -87,7 +89,7 @@ Plan review
      - With ``LANES = 1`` every acceptance clears ``rast_ready``, so no beat
        waits and the odd pixel writes at A+8.
      - ``make bench-lanes1`` with valid held high and an assertion that
-       every write lands within 8 cycles of acceptance (planned)
+       every write lands within 8 cycles of acceptance
    * - DR-7
      - The SRAM inputs need about 1.0 ns of hold (B_DIN, B_BM) and 0.85 ns
        (addresses) at the slow corner. Port B driven straight from the loop
@@ -116,13 +118,14 @@ Plan review
      - Group positions are computed from the free area, pockets included,
        and a script checks the 100 um rule.
      - spare coverage script on the placed and the final database, seen to
-       fail once with a group removed (planned)
+       fail once with a group removed (``make check-scripts-selftest``); the
+       run on a database with spares is planned
    * - DR-10
      - A face anchored at the even pixel's center in 24 unsigned bits can
        be out of range there while the odd pixel's samples are in range.
      - lesser
      - The beat carries a 26-bit signed anchor.
-     - ``+test=odd_pixel`` and the model (planned)
+     - ``+test=odd_pixel`` and the model
    * - DR-11
      - A ready that followed a registered last flag accepted the next
        tile's first beat one cycle after the last one, and that beat then
@@ -131,7 +134,7 @@ Plan review
      - The next value of ready is cleared by the acceptance of the last
        beat itself.
      - ``+test=tile_boundary`` with ``rast_valid`` held high across the
-       boundary (planned)
+       boundary, and ``make model`` (counterexample C-3)
    * - DR-12
      - A reset asserted just before an edge could let a neighbour take a
        half-cleared beat.
@@ -139,8 +142,8 @@ Plan review
      - Handshake outputs are held inactive in reset. The interface states
        what happens in the cycle of assertion and each reset's minimum
        length.
-     - ``+test=core_reset``, ``+test=ahb_reset`` and ``+test=reset_min``
-       (planned)
+     - ``+test=core_reset``, ``+test=ahb_reset`` and ``+test=reset_min``,
+       and ``make model`` (counterexamples C-1, C-2 and C-6)
    * - DR-13
      - The single evaluate stage (products, carry-save tree, add, clamp,
        700 um of gather wire) came to about 7.5 ns with derate and had no
@@ -155,14 +158,14 @@ Plan review
      - lesser
      - The channels take up the difference when the core is sized at
        freeze. The stack fits down to about 1,100 um of core height.
-     - the CI floorplan check of the placed design (planned)
+     - the CI floorplan check of the placed design
    * - DR-15
      - With ``LANES = 1`` the one lane gathers from both banks across the
        corridor, and any extra stage breaks the eight-cycle bound.
      - lesser
      - None for the layout, because ``LANES = 2`` is built. The floorplan is
        redone and the bound checked again if ``LANES = 1`` is chosen.
-     - ``make bench-lanes1`` for the bound in RTL (planned)
+     - ``make bench-lanes1`` for the bound in RTL
 
 Second reading
 --------------
@@ -187,7 +190,8 @@ A second reading of the fixed plan found six more cases.
      - Collision capture. At each read edge the lane registers a
        same-address write and the port B write data, and the corrected
        word is taken from that data.
-     - ``+test=same_pair`` with the collision SRAM model (planned)
+     - ``+test=same_pair`` with the collision SRAM model, and ``make model``
+       (counterexample C-8)
    * - DR-17
      - Rev B's tie gate sits in the A+5 test-and-select stage, which had no
        slack reserved for it, so rev B could fail setup there.
@@ -202,14 +206,14 @@ A second reading of the fixed plan found six more cases.
      - serious
      - Every tile ends with a last-flagged beat, and its coverage may be
        zero.
-     - ``+test=empty_tile`` (planned)
+     - ``+test=empty_tile``
    * - DR-19
      - The slope scale was open, and two readings of it differed by a factor
        of 16 in every sample depth.
      - serious
      - A slope's least significant bit is one depth unit per 1/16 pixel,
        and no bit is rounded before the clamp, as the interface states.
-     - ``+test=odd_pixel`` and the model (planned)
+     - ``+test=odd_pixel`` and the model
    * - DR-20
      - An AHB write in the first cycle after ``ahb_hresetn`` was released
        was lost but answered OKAY.
@@ -217,11 +221,11 @@ A second reading of the fixed plan found six more cases.
      - The address-phase flops are reset by the raw ``ahb_hresetn``, and
        the data phase is stalled until the slave is out of reset.
      - ``+test=ahb_reset`` and ``+test=registers`` with HREADY driven by
-       another slave (planned)
+       another slave, and ``make model`` (counterexample C-1)
    * - DR-21
      - Compressed counts had no meaning for an explicit pixel, so a hub that
        loaded one with SPLIT = 0 gave undefined counts.
      - lesser
      - Explicit pixels are always split and written with SPLIT = 1. One
        loaded with SPLIT = 0 sets STATUS.LOAD_ERR and is taken as split.
-     - ``+test=compression`` (planned)
+     - ``+test=compression``

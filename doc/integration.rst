@@ -106,8 +106,10 @@ section "Resets". For the chip this means:
 * Either reset may be asserted alone. An AHB reset leaves the tile in
   progress running.
 * A core reset abandons the tile in progress. The hub and the rasterizer
-  must then start over with a full LOAD of the next tile, and AHB accesses
-  during the core reset end with ERROR.
+  must then start over with a full LOAD of the next tile, the hub's unload
+  receiver and the shading block must discard any part of a tile that they
+  had received, and AHB accesses during the core reset end with ERROR. The
+  software must write CTRL.ENABLE again, because the reset clears it.
 * Release ``ahb_hresetn`` synchronously to ``ahb_hclk``, as AHB-Lite
   requires.
 * In scan shift the reset synchronizers are bypassed, so hold both resets
