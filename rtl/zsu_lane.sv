@@ -78,7 +78,6 @@ module zsu_lane #(
   logic [31:0] stencil_2;
   logic [15:0] mode_2;
 
-  logic [31:0] sample_pos_q;
   logic [15:0] sample_x;
   logic [15:0] sample_y;
   logic [95:0] plane0_depth;
@@ -317,15 +316,12 @@ module zsu_lane #(
     assign mode_2 = read_mode[0];
   end
 
-  // Register sample offsets locally, so that the wire from the register file stays out of the evaluate stage.
-  // The working copy only changes at LOAD start, long before the first op.
-  always_ff @(posedge clk) begin
-    sample_pos_q <= sample_pos;
-  end
-
+  // Split sample offsets
+  // Each evaluator registers its offsets before use, so that the wire from the register file stays out of the
+  // evaluate stage. The working copy only changes at LOAD start, long before the first op.
   for (genvar s = 0; s < 4; s++) begin : gen_offset
-    assign sample_x[4*s +: 4] = sample_pos_q[8*s +: 4];
-    assign sample_y[4*s +: 4] = sample_pos_q[8*s+4 +: 4];
+    assign sample_x[4*s +: 4] = sample_pos[8*s +: 4];
+    assign sample_y[4*s +: 4] = sample_pos[8*s+4 +: 4];
   end
 
   // Evaluate stored planes and the face plane

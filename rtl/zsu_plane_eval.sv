@@ -18,27 +18,40 @@ module zsu_plane_eval #(
 );
 
   localparam int SUM_BITS = 27;
-  localparam int LOW_BITS = 13;
-  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+  localparam int BLOCK_BITS = 6;
+  localparam int BLOCKS = (SUM_BITS + BLOCK_BITS - 1) / BLOCK_BITS;
+  localparam int TOP_BASE = (BLOCKS - 1) * BLOCK_BITS;
 
   typedef logic [SUM_BITS-1:0] row_t;
 
+  // Radix-4 Booth digit as negate, one and two times selects
+  typedef struct packed {
+    logic negate;
+    logic one;
+    logic two;
+  } digit_t;
+
   row_t shifted_slope;
 
-  // Form a radix-4 Booth term in ones' complement. The missing 1 is added in free low bits of another row.
-  function automatic row_t booth_term(input logic [19:0] slope, input logic [2:0] code);
+  // Decode a Booth digit from three offset bits
+  function automatic digit_t booth_digit(input logic [2:0] code);
+    digit_t digit;
+    digit.negate = code[2];
+    digit.one = code[1] ^ code[0];
+    digit.two = (code[2] && !code[1] && !code[0]) || (!code[2] && code[1] && code[0]);
+    return digit;
+  endfunction
+
+  // Form a Booth term in ones' complement. The missing 1 is added in free low bits of another row.
+  function automatic row_t booth_term(input logic [19:0] slope, input digit_t digit);
     row_t magnitude;
-    logic single;
-    logic double;
-    single = code[1] ^ code[0];
-    double = (code[2] && !code[1] && !code[0]) || (!code[2] && code[1] && code[0]);
     magnitude = '0;
-    if (single) begin
+    if (digit.one) begin
       magnitude = SUM_BITS'($signed(slope));
-    end else if (double) begin
+    end else if (digit.two) begin
       magnitude = SUM_BITS'($signed({slope, 1'b0}));
     end
-    return code[2] ? ~magnitude : magnitude;
+    return digit.negate ? ~magnitude : magnitude;
   endfunction
 
   // Compress three rows to sum and carry
@@ -50,33 +63,12 @@ module zsu_plane_eval #(
     return {carry, sum};
   endfunction
 
-  // Add with a Sklansky prefix tree
-  function automatic row_t add_fast(input row_t a, input row_t b);
-    row_t carry_generate;
-    row_t carry_propagate;
-    row_t half_sum;
-    logic [4:0] source;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    half_sum = carry_propagate;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = SUM_BITS - 1; i >= 0; i--) begin
-        if (((i >> level) & 1) == 1) begin
-          source = 5'(((i >> level) << level) - 1);
-          carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[source]);
-          carry_propagate[i] = carry_propagate[i] & carry_propagate[source];
-        end
-      end
-    end
-    return half_sum ^ {carry_generate[SUM_BITS-2:0], 1'b0};
-  endfunction
-
   // Add 16 sixteenths of slope for the odd pixel of a face
   assign shifted_slope = shift_x ? SUM_BITS'($signed({slope_x, 4'd0})) : '0;
 
   for (genvar s = 0; s < 4; s++) begin : gen_sample
-    logic [4:0]           x_code;
-    logic [4:0]           y_code;
+    digit_t [1:0]         x_digit_q;
+    digit_t [1:0]         y_digit_q;
     row_t                 term [6];
     row_t                 sum_1;
     row_t                 carry_1;
@@ -86,24 +78,39 @@ module zsu_plane_eval #(
     row_t                 carry_3;
     row_t                 sum_4;
     row_t                 carry_4;
-    logic [LOW_BITS:0]    low;
-    logic [HIGH_BITS-1:0] high;
-    logic [LOW_BITS-1:0]  low_q;
-    logic                 low_carry_q;
-    logic [HIGH_BITS-1:0] high_sum_q;
-    logic [HIGH_BITS-1:0] high_carry_q;
-    row_t                 total;
+    row_t                 block_sum;
+    logic [BLOCKS-2:0]    block_generate;
+    logic [BLOCKS-2:0]    block_propagate;
+    row_t                 block_sum_q;
+    logic [BLOCKS-2:0]    block_generate_q;
+    logic [BLOCKS-2:0]    block_propagate_q;
+    logic [BLOCKS-1:0]    carry_in;
+    logic [23:0]          total;
+    logic                 top_ones;
+    logic                 top_increment;
+    logic [2:0]           top_plus_one;
+    logic                 negative;
+    logic                 overflow;
+
+    // Register the decoded offsets
+    // Keep these flops, because synthesis would merge the equal copies of the three evaluators and give every
+    // select line about 60 loads across the lane.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      x_digit_q[0] <= booth_digit({offset_x[4*s +: 2], 1'b0});
+      x_digit_q[1] <= booth_digit(offset_x[4*s+1 +: 3]);
+      y_digit_q[0] <= booth_digit({offset_y[4*s +: 2], 1'b0});
+      y_digit_q[1] <= booth_digit(offset_y[4*s+1 +: 3]);
+    end
 
     // Form Booth terms and corrections
-    assign x_code = {offset_x[4*s +: 4], 1'b0};
-    assign y_code = {offset_y[4*s +: 4], 1'b0};
-
     assign term[0] = SUM_BITS'($signed(anchor));
-    assign term[1] = booth_term(slope_x, x_code[2:0]);
-    assign term[2] = (booth_term(slope_x, x_code[4:2]) << 2) | SUM_BITS'({1'b0, x_code[2]} + {1'b0, y_code[2]});
-    assign term[3] = shifted_slope | SUM_BITS'({{1'b0, x_code[4]} + {1'b0, y_code[4]}, 2'd0});
-    assign term[4] = booth_term(slope_y, y_code[2:0]);
-    assign term[5] = booth_term(slope_y, y_code[4:2]) << 2;
+    assign term[1] = booth_term(slope_x, x_digit_q[0]);
+    assign term[2] = (booth_term(slope_x, x_digit_q[1]) << 2)
+                   | SUM_BITS'({1'b0, x_digit_q[0].negate} + {1'b0, y_digit_q[0].negate});
+    assign term[3] = shifted_slope | SUM_BITS'({{1'b0, x_digit_q[1].negate} + {1'b0, y_digit_q[1].negate}, 2'd0});
+    assign term[4] = booth_term(slope_y, y_digit_q[0]);
+    assign term[5] = booth_term(slope_y, y_digit_q[1]) << 2;
 
     // Reduce six rows to two
     assign {carry_1, sum_1} = compress(term[0], term[1], term[2]);
@@ -111,27 +118,65 @@ module zsu_plane_eval #(
     assign {carry_3, sum_3} = compress(sum_1, carry_1, sum_2);
     assign {carry_4, sum_4} = compress(sum_3, carry_3, carry_2);
 
-    // Add the low bits in the first cycle to balance the two
-    assign low = (LOW_BITS+1)'(add_fast(SUM_BITS'(sum_4[LOW_BITS-1:0]), SUM_BITS'(carry_4[LOW_BITS-1:0])));
+    // Add each block without a carry in
+    // A block sum is all ones exactly when every bit propagates, so the propagate flag needs no adder.
+    for (genvar k = 0; k < BLOCKS; k++) begin : gen_block
+      localparam int BASE = k * BLOCK_BITS;
+      localparam int WIDTH = (k == BLOCKS - 1) ? SUM_BITS - BASE : BLOCK_BITS;
 
-    always_ff @(posedge clk) begin
-      if (product_enable) begin
-        low_q <= low[LOW_BITS-1:0];
-        low_carry_q <= low[LOW_BITS];
-        high_sum_q <= sum_4[SUM_BITS-1:LOW_BITS];
-        high_carry_q <= carry_4[SUM_BITS-1:LOW_BITS];
+      if (k < BLOCKS - 1) begin : gen_carry
+        assign {block_generate[k], block_sum[BASE +: WIDTH]} = {1'b0, sum_4[BASE +: WIDTH]} + {1'b0, carry_4[BASE +: WIDTH]};
+        assign block_propagate[k] = &(sum_4[BASE +: WIDTH] ^ carry_4[BASE +: WIDTH]);
+      end else begin : gen_top
+        assign block_sum[BASE +: WIDTH] = sum_4[BASE +: WIDTH] + carry_4[BASE +: WIDTH];
       end
     end
 
-    // Add the high bits with the low carry, then clamp to 24 bits
-    assign high = HIGH_BITS'(add_fast(SUM_BITS'({high_sum_q, low_carry_q}), SUM_BITS'({high_carry_q, low_carry_q})) >> 1);
-    assign total = {high, low_q};
+    always_ff @(posedge clk) begin
+      if (product_enable) begin
+        block_sum_q <= block_sum;
+        block_generate_q <= block_generate;
+        block_propagate_q <= block_propagate;
+      end
+    end
+
+    // Look ahead across blocks and add each carry in
+    for (genvar k = 0; k < BLOCKS; k++) begin : gen_increment
+      localparam int BASE = k * BLOCK_BITS;
+      localparam int WIDTH = (k == BLOCKS - 1) ? SUM_BITS - BASE : BLOCK_BITS;
+      localparam int KEPT = (BASE + WIDTH > 24) ? 24 - BASE : WIDTH;
+
+      if (k == 0) begin : gen_first
+        assign carry_in[k] = 1'b0;
+      end else begin : gen_next
+        assign carry_in[k] = block_generate_q[k-1] || (block_propagate_q[k-1] && carry_in[k-1]);
+      end
+
+      if (KEPT > 0) begin : gen_total
+        assign total[BASE +: KEPT] = block_sum_q[BASE +: KEPT] + KEPT'(carry_in[k]);
+      end
+    end
+
+    // Detect the clamp for both carries into the top block
+    // Only the final select waits for the carry, which keeps the clamp off the carry path.
+    always_comb begin
+      top_ones = 1'b1;
+      for (int i = TOP_BASE; i < 24; i++) begin
+        top_ones &= block_sum_q[i];
+      end
+    end
+
+    assign top_increment = carry_in[BLOCKS-1] && top_ones;
+    assign top_plus_one = block_sum_q[SUM_BITS-1:24] + 3'd1;
+    assign negative = top_increment ? top_plus_one[2] : block_sum_q[SUM_BITS-1];
+    assign overflow = top_increment ? !top_plus_one[2] && (top_plus_one[1:0] != 2'd0)
+                                    : !block_sum_q[SUM_BITS-1] && (block_sum_q[SUM_BITS-2:24] != 2'd0);
 
     always_ff @(posedge clk) begin
       if (depth_enable) begin
-        if (total[SUM_BITS-1]) begin
+        if (negative) begin
           depth[24*s +: 24] <= 24'd0;
-        end else if (total[SUM_BITS-2:24] != '0) begin
+        end else if (overflow) begin
           depth[24*s +: 24] <= 24'hff_ffff;
         end else begin
           depth[24*s +: 24] <= total[23:0];
