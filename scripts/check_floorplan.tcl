@@ -323,16 +323,174 @@ foreach hook {revb_count_zero revb_depth_equal} {
 
 # Check scan chains once they exist
 puts "check: scan"
-set scan_flops 0
+set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        lappend scan_flops $inst
     }
 }
-if {$scan_flops == 0} {
-    puts "note no scan flops yet, so no chain is checked"
+
+# Find the scan inputs that a net reaches through buffers, and the scan outputs
+proc scan_links {net} {
+    set links {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getBTerms] {
+            if {[string match scan_out* [$term getName]] && [$term getIoType] eq "OUTPUT"} {
+                lappend links [list port [$term getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                lappend links [list flop $inst]
+            } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+                lappend links [list latch $inst]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $links
+}
+
+# Find the clock port behind a clock pin, through buffers and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Find the port behind a scan enable pin, through buffers
+proc enable_port {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+if {[llength $scan_flops] == 0} {
+    fail "no scan flops: the design is not scan-inserted"
 } else {
-    fail "$scan_flops scan flops, but the chain check is not written yet"
+    set chain_count 12
+    set max_chain 600
+    set on_chain {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} {
+            fail "scan_in\[$chain\] does not exist"
+            continue
+        }
+        set net [$port getNet]
+        set length 0
+        set clocks {}
+        set last ""
+        set ended ""
+        while {1} {
+            set links [scan_links $net]
+            if {[llength $links] != 1} {
+                fail "chain $chain branches or breaks after [expr {$last eq {} ? {its input} : [$last getName]}] ([llength $links] next elements)"
+                break
+            }
+            lassign [lindex $links 0] kind item
+            if {$kind eq "port"} {
+                set ended $item
+                break
+            }
+            if {[dict exists $on_chain [$item getName]]} {
+                fail "chain $chain reaches [$item getName] a second time"
+                break
+            }
+            dict set on_chain [$item getName] $chain
+            if {$kind eq "flop"} {
+                incr length
+                dict set clocks [clock_port [$item findITerm CLK]] 1
+                if {[enable_port [$item findITerm SCE]] ne "scan_en"} {
+                    fail "[$item getName] has its scan enable off scan_en"
+                }
+                set last $item
+            }
+            set net [[$item findITerm Q] getNet]
+        }
+        if {$ended eq ""} continue
+        if {$ended ne "scan_out\[$chain\]"} {
+            fail "chain $chain ends on $ended"
+        }
+        set clock_list [dict keys $clocks]
+        set expected [expr {$chain == $chain_count - 1 ? "ahb_hclk" : "core_clk"}]
+        if {$clock_list ne [list $expected]} {
+            fail "chain $chain has flops on clocks {$clock_list}, expected $expected"
+        }
+        if {$length > $max_chain} {
+            fail "chain $chain holds $length flops, more than $max_chain"
+        }
+        if {$last ne "" && [string match {*first*} [$last getName]] && [string match {*sync*} [$last getName]]} {
+            fail "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+        pass "chain $chain: $length flops on $expected"
+    }
+    set missing 0
+    foreach inst $scan_flops {
+        if {![dict exists $on_chain [$inst getName]]} {
+            incr missing
+        }
+    }
+    if {$missing} {
+        fail "$missing of [llength $scan_flops] scan flops are on no chain"
+    } else {
+        pass "all [llength $scan_flops] scan flops are on a chain"
+    }
+    set plain_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+            incr plain_flops
+        }
+    }
+    if {$plain_flops} {
+        fail "$plain_flops flops are not scan flops"
+    }
 }
 
 if {$failures} {

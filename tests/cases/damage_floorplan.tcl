@@ -30,6 +30,22 @@ set x [expr {([$die xMin] + [$die xMax]) / 2 / 480 * 480}]
 odb::dbBox_create $pin $layer [expr {$x - 100}] [expr {[$die yMax] - 1000}] [expr {$x + 100}] [$die yMax]
 puts "damage: rast_valid moved to the north edge"
 
+# Break scan chain 3 by tying the scan input of its first flop to scan_in[4]
+set from [[$block findBTerm "scan_in\[4\]"] getNet]
+set broken 0
+foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $from
+        set broken 1
+        puts "damage: [[$iterm getInst] getName] moved from scan_in\[3\] to scan_in\[4\]"
+        break
+    }
+}
+if {!$broken} {
+    puts "damage: no flop sits right behind scan_in\[3\], so no chain was broken"
+}
+
 # Write the damaged database
 write_db $::env(ZSU_DAMAGED)
 puts "damage: wrote $::env(ZSU_DAMAGED)"
