@@ -438,6 +438,15 @@ RTL freeze the trial core is 2,080 by 1,360 um, so the die is 2,160 by
      - 702.83 - 419.95 wide, one row high
      - 282.9 x 137.0 um
 
+The first placement on the trial core filled 59.9% of it (run R2 in
+runs/), above the 53% of the outline rule, before scan, spares and the clock
+tree were in. The core height is therefore set to 1,480 um for the first full
+pass. The die is then 2,340 by 1,560 um, and snapping the core to the site
+and row grid gives a core of 2,259.4 by 1,474.2 um. The channels grow to
+(1,474.2 - 841.82) / 3 = 210.8 um and the corridor to 2,259.4 - 2 x 702.83 =
+853.7 um. The figures of the tables in this section are those of the trial
+core, and the outline is fixed again at RTL freeze.
+
 Macro stacks
 ~~~~~~~~~~~~
 
