@@ -41,7 +41,7 @@ export SYNTH_MEMORY_MAX_BITS = 2048
 # The die is a 3:2 rectangle around a core of ZSU_CORE_HEIGHT with ZSU_MARGIN all round. The core corner
 # sits on the site grid (0.48 um) in x and on the row grid (3.78 um) in y, as initialize_floorplan wants,
 # and the core holds whole sites and rows.
-export ZSU_CORE_HEIGHT ?= 1360
+export ZSU_CORE_HEIGHT ?= 1480
 export ZSU_MARGIN ?= 40
 ZSU_OUTLINE := $(shell awk -v core=$(ZSU_CORE_HEIGHT) -v margin=$(ZSU_MARGIN) 'BEGIN { \
     die_y = core + 2 * margin; die_x = 1.5 * die_y; \
@@ -62,6 +62,11 @@ export PDN_TCL := $(ZSU_FLOW)/pdn.tcl
 export POST_PDN_TCL := $(ZSU_FLOW)/check_supplies.tcl
 export REMOVE_ABC_BUFFERS ?= 1
 
+# Scan
+# Flops become scan flops at the end of the floorplan step, ahead of the power grid. Spare groups are added
+# after global placement, and the chains are stitched by location with the spare flops on them.
+export POST_FLOORPLAN_TCL := $(ZSU_FLOW)/scan_replace.tcl
+
 # Placement
 # Both placer modes are off. The routability mode reported 28% of its tiles overflowed for every
 # placement, even with 6% of the core in cells, while global routing of its result had no overflow. The
@@ -70,6 +75,28 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export POST_RESIZE_TCL := $(ZSU_FLOW)/place_repair.tcl
-export POST_GLOBAL_PLACE_TCL := $(ZSU_FLOW)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL := $(ZSU_FLOW)/place_insert.tcl
 export POST_DETAIL_PLACE_TCL := $(ZSU_FLOW)/place_finish.tcl
 export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaves take at most eight sinks. Buffers 200 um apart
+# and balanced levels below the clock gates kept the slow-corner insertion under 3.0 ns, where 100 um gave
+# 3.09 ns. CTS_ARGS replaces the flow's own arguments, so all of them are given. Timing repair runs in the
+# hook, after the leaves and banks are adjusted and the constraints are read again with the tree built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+    -sink_clustering_size 8 -balance_levels
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL := $(ZSU_FLOW)/cts_finish.tcl
+export ZSU_SDC := $(SDC_FILE)
+export SETUP_SLACK_MARGIN ?= 0.0
+export HOLD_SLACK_MARGIN ?= 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL := $(ZSU_FLOW)/route_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_DETAIL_ROUTE_TCL := $(ZSU_FLOW)/route_fill.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

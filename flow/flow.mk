@@ -10,13 +10,20 @@ FLOW_OUT := build/zsu$(if $(filter 2,$(LANES)),,_lanes$(LANES))
 FLOW_SYNTH := $(FLOW_OUT)/synth.v
 FLOW_FLOORPLAN := $(FLOW_RESULTS)/2_floorplan.odb
 FLOW_PLACED := $(FLOW_OUT)/placed.odb
+FLOW_CTS := $(FLOW_OUT)/cts.odb
+FLOW_FINAL := $(FLOW_OUT)/final.odb
 FLOW_SETTINGS := flow/config.mk constraints/zsu.sdc
+FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.tcl floorplan.tcl pdn.tcl \
+    check_supplies.tcl scan_replace.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl check_constraints.tcl place_repair.tcl \
+    place_finish.tcl)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place place-report layout-image check-floorplan check-floorplan-test cts route final clean-flow
+.PHONY: synth floorplan place place-report layout-image check-floorplan check-floorplan-test cts route final \
+    stage-report clean-flow
 
 # Synthesis
 synth: $(FLOW_SYNTH)
@@ -31,7 +38,7 @@ $(FLOW_SYNTH): $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
 # Floorplan, pins, macros and power grid
 floorplan: $(FLOW_FLOORPLAN)
 
-$(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(wildcard flow/*.tcl)
+$(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(FLOORPLAN_SCRIPTS)
 	@echo "flow: floorplan"
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
@@ -39,7 +46,7 @@ $(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(wildcard flow/*.tcl)
 # Global and detailed placement
 place: $(FLOW_PLACED)
 
-$(FLOW_PLACED): $(FLOW_FLOORPLAN)
+$(FLOW_PLACED): $(FLOW_FLOORPLAN) $(PLACE_SCRIPTS)
 	@echo "flow: placement"
 	$(ORFS) clean_place
 	$(ORFS) place
@@ -64,7 +71,7 @@ check-floorplan: $(FLOW_PLACED)
 	@echo "flow: floorplan checks on $(FLOW_PLACED)"
 	ZSU_ODB=$(FLOW_PLACED) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a database with a flipped macro and a moved pin
+# The check must fail on a database with a flipped macro, a moved pin and a broken chain
 check-floorplan-test: $(FLOW_PLACED)
 	@echo "flow: floorplan checks on a damaged database, which must fail"
 	mkdir -p $(FLOW_WORK)/tests
@@ -74,12 +81,53 @@ check-floorplan-test: $(FLOW_PLACED)
 	    > $(FLOW_WORK)/tests/damaged.log 2>&1
 	grep "FAIL macro .* faces" $(FLOW_WORK)/tests/damaged.log
 	grep "FAIL port .* lies on the" $(FLOW_WORK)/tests/damaged.log
+	grep "FAIL chain 3 branches or breaks" $(FLOW_WORK)/tests/damaged.log
 	@echo "flow: the damaged database failed as it should"
 
-# Later stages
-cts route final:
-	@echo "flow: the $@ stage is not written yet" >&2
-	@false
+# Clock tree, timing repair at both corners
+# Each later stage restarts from the database that the stage before it saved.
+cts: $(FLOW_CTS)
+
+$(FLOW_CTS): $(FLOW_PLACED)
+	@echo "flow: clock tree"
+	cp $(FLOW_PLACED) $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) stage-report STAGE_ODB=$@ STAGE=cts
+
+# Global route, antenna repair, fill and detailed route
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_CTS)
+	@echo "flow: global route"
+	cp $(FLOW_CTS) $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) stage-report STAGE_ODB=$(FLOW_RESULTS)/5_1_grt.odb STAGE=grt
+	@echo "flow: detailed route"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, parasitics, GDS with the macros merged, netlists and spare-cell map
+final: $(FLOW_FINAL)
+
+$(FLOW_FINAL): $(FLOW_RESULTS)/5_route.odb
+	@echo "flow: final database and GDS"
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_OUT)/final.def
+	ZSU_ODB=$@ ZSU_OUT=$(FLOW_OUT) $(FLOW_OPENROAD) flow/final.tcl
+	ZSU_ODB=$@ ZSU_PNG=$(FLOW_OUT)/final.png QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl
+
+# Timing of a stage at each corner in each mode
+stage-report:
+	@for mode in func shift; do \
+	    echo "flow: $(STAGE) timing in $$mode mode"; \
+	    ZSU_ODB=$(STAGE_ODB) ZSU_MODE=$$mode ZSU_STAGE=$(STAGE) ZSU_REPORTS=$(FLOW_OUT)/reports \
+	        $(FLOW_OPENROAD) flow/stage_report.tcl || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

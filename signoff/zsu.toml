@@ -1,5 +1,7 @@
 include = "signoff/zsu.limits.toml"
 design = "design.json"
+# The decks and the equivalence proof on a 2.4 by 1.6 mm die run past the stock time-outs
+patience = 3
 
 [files]
 synth = "build/zsu/synth.v"
