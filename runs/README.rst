@@ -51,6 +51,16 @@ shown before any hold repair, which happens after the clock tree.
      - 2 (Metal3)
      - not run
      - 606,919
+   * - R4
+     - f693a1f
+     - detailed placement with scan and spares
+     - 1,480 um
+     - +0.05
+     - 0.00
+     - -0.10
+     - n/a
+     - n/a
+     - 731,753
 
 Records:
 
@@ -58,5 +68,7 @@ Records:
   merged-register fault of flat synthesis.
 * ``r2_placement.rst`` (R2, R3): placed timing by pipeline stage, the placer
   settings and the trial global route.
+* ``r4_placement.rst`` (R4): placement on the resized core with scan, spares
+  and the shortened plane evaluator.
 
-``placed.png`` is the placed layout of R2.
+``placed.png`` is the placed layout of R4.
