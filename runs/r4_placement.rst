@@ -41,8 +41,8 @@ From the report::
    func  hold  core_clk       wns  -0.100 ns  tns    -0.680 ns  failing    15 of 10933 endpoints
    shift setup core_clk       wns  25.950 ns  tns     0.000 ns  failing     0 of 10933 endpoints
 
-The floorplan check passed, with twelve chains of 108 to 454 flops (chain 11
-on ``ahb_hclk``). Early sign-off passed ``sdc``, ``constrained`` and
+The floorplan check passed, with eleven chains of 475 or 476 flops on
+``core_clk`` and one of 108 flops on ``ahb_hclk`` (chain 11). Early sign-off passed ``sdc``, ``constrained`` and
 ``exceptions`` in both modes. The hold misses are SRAM inputs, repaired after
 the clock tree. Clock tree, routing and the complete sign-off were not part
 of this run.

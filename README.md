@@ -8,7 +8,7 @@ pixels at a time, and the unit returns the updated counts to the hub and a
 per-sample shadow mask to the shading block. It is one flat block, `zsu`, in
 IHP SG13G2 at 133.3 MHz with twelve two-port SRAMs (two lanes of six).
 
-![Placed layout (run R2)](runs/placed.png)
+![Placed layout (run R4)](runs/placed.png)
 
 The specification is in [doc/](doc): the interface (ports, formats,
 registers, resets), the design plan with floorplan and clocking, the review
@@ -17,7 +17,8 @@ table, the protocol models and the integration notes.
 ## Status
 
 The RTL, reference model, testbench and protocol models are complete, and the
-flow runs from synthesis to placement on the planned floorplan. Clock tree,
+flow runs from synthesis to placement on the planned floorplan, with full
+scan and spare groups. Clock tree,
 routing, GDS and the complete sign-off run are not done yet, so the block is
 **not signed off**. RTL freeze has not been declared. Revision B does not
 exist yet.
@@ -26,16 +27,16 @@ exist yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| Core clock | 7.5 ns (133.3 MHz) | placed WNS -0.29 ns, TNS -0.56 ns (placement target -0.375 ns) | R2, aa58583 |
-| Fabric clock | 20 ns | placed WNS +9.84 ns | R2, aa58583 |
+| Core clock | 7.5 ns (133.3 MHz) | placed WNS +0.05 ns, TNS 0 (placement target -0.375 ns) | R4, f693a1f |
+| Fabric clock | 20 ns | placed WNS +9.72 ns | R4, f693a1f |
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | bench, 71abfdf |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | bench, 71abfdf |
 | Size | about 31,000 cells (limit 62,000) | 37,161 cells after synthesis | R1, a1e94fa |
-| Utilization | 53% | 59.9% placed on the trial core; outline resized, not yet rerun | R2, aa58583 |
+| Utilization | 53% | 54.3% placed with scan and spares (core height 1,480 um) | R4, f693a1f |
 | Same-pixel loop slack | at least 1.2 ns | +4.26 ns placed, not yet routed | R2, aa58583 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | not measured (no clock tree yet) | |
 | Static IR drop | 3% | not measured | |
-| Spare cells | 3% of cell area, 100 um | not placed yet | |
+| Spare cells | 3% of cell area, 100 um | placed, not yet measured by the spare check | R4, f693a1f |
 | Bench coverage | 90% lines and branches | 99.66% lines, 98.97% branches | signoff coverage, 71abfdf |
 | Mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | signoff mutants, 71abfdf |
 
