@@ -33,3 +33,10 @@ check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
 ci: check-function check-early check-floorplan check-floorplan-test
+
+# Rebuild to GDS and run the complete sign-off, then the project checks
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/zsu || status=1; \
+	$(MAKE) --no-print-directory check-project || status=1; \
+	exit $$status
