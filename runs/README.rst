@@ -61,6 +61,16 @@ shown before any hold repair, which happens after the clock tree.
      - n/a
      - n/a
      - 731,753
+   * - R5
+     - f693a1f
+     - global route (estimated parasitics)
+     - 1,480 um
+     - 0.000
+     - 0.00
+     - +0.02 (fast)
+     - 0
+     - not run
+     - not read
 
 Records:
 
@@ -70,5 +80,8 @@ Records:
   settings and the trial global route.
 * ``r4_placement.rst`` (R4): placement on the resized core with scan, spares
   and the shortened plane evaluator.
+* ``r5_clock_and_global_route.rst`` (R5): slack at both corners after the
+  clock tree and global route, and the clock tree's insertion, skew and bank
+  lead.
 
 ``placed.png`` is the placed layout of R4.
