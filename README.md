@@ -18,9 +18,9 @@ table, the protocol models and the integration notes.
 
 The RTL, reference model, testbench and protocol models are complete, and the
 flow runs from synthesis to placement on the planned floorplan, with full
-scan and spare groups. Clock tree,
-routing, GDS and the complete sign-off run are not done yet, so the block is
-**not signed off**. RTL freeze has not been declared. Revision B does not
+scan and spare groups, and on through the clock tree and global routing.
+Detailed routing, GDS and the complete sign-off run are not done yet, so the
+block is **not signed off**. RTL freeze has not been declared. Revision B does not
 exist yet.
 
 ## Targets and results
@@ -34,7 +34,8 @@ exist yet.
 | Size | about 31,000 cells (limit 62,000) | 37,161 cells after synthesis | R1, a1e94fa |
 | Utilization | 53% | 54.3% placed with scan and spares (core height 1,480 um) | R4, f693a1f |
 | Same-pixel loop slack | at least 1.2 ns | +4.26 ns placed, not yet routed | R2, aa58583 |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | not measured (no clock tree yet) | |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.738 ns, 0.643 ns at the slow corner, estimated wires (skew misses) | R5, f693a1f |
+| Setup and hold after global route | 0 ns | core_clk setup 0.000 ns (slow), hold +0.020 ns (fast), estimated | R5, f693a1f |
 | Static IR drop | 3% | not measured | |
 | Spare cells | 3% of cell area, 100 um | placed, not yet measured by the spare check | R4, f693a1f |
 | Bench coverage | 90% lines and branches | 99.66% lines, 98.97% branches | signoff coverage, 71abfdf |
