@@ -65,3 +65,21 @@ is signed off. The protocol models need the Debian package `rumur`.
 | `make model` | the Murphi models (outside CI) |
 
 Build results go to `build/`, which is not committed.
+
+## Known weaknesses and open items
+
+- Three mutants survive the bench (29 of 30 and 18 of 20 are caught, above
+  the bars). Two in the register file (`bus_state` stuck in the `core_lost`
+  logic, and the acknowledge synchronizer stuck in the release step) change
+  only wait states that the interface leaves open, and their proofs did not
+  finish. One holds the AHB reset synchronizer's `test_mode` bypass at 0,
+  which only delays a release in scan mode; the bench never sets
+  `test_mode`, so the bypass is exercised only by the scan shift check.
+- The clock tree measured on estimated wires has 0.643 ns of skew at the
+  slow corner (limit 0.6 ns), and two banks run up to 0.032 ns behind their
+  capture flops at the fast corner (run R5).
+- Gate-level simulation, equivalence, crossings, routing, power, IR drop,
+  DRC and LVS have not been run, because no routed database exists yet.
+- The LANES = 1 setting is tested in RTL only. Its floorplan is not built.
+- `make model` needs the Debian package `rumur`, which the project does not
+  install; the model runner fails with an install hint when it is missing.
