@@ -71,6 +71,16 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - not run
      - not read
+   * - R6
+     - f693a1f
+     - detailed route, stopped in pass 4
+     - 1,480 um
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,805 after pass 3
+     - 862,662
 
 Records:
 
@@ -83,5 +93,7 @@ Records:
 * ``r5_clock_and_global_route.rst`` (R5): slack at both corners after the
   clock tree and global route, and the clock tree's insertion, skew and bank
   lead.
+* ``r6_detailed_route.rst`` (R6): the stopped detailed route and the findings
+  of the late stages.
 
 ``placed.png`` is the placed layout of R4.
