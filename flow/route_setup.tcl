@@ -52,6 +52,15 @@ foreach inst [$block getInsts] {
 }
 puts "zsu: $diodes antenna diodes at macro pins"
 
+# Let antenna repair reach the rev B hook nets
+# The hooks are dont_touch so that synthesis and repair keep them, and a dont_touch net takes no diode
+# (ODB-0373). Their drivers stay dont_touch.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [regexp {revb_(count_zero|depth_equal)} [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+
 # Legalize the diodes and connect their supplies
 detailed_placement
 check_placement -verbose

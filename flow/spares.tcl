@@ -93,13 +93,14 @@ proc zsu::spare_group {group x y} {
     }
 
     # Tie the inputs
+# Net names differ from the cell names, which Verilog keeps in one scope.
     set low {}
     foreach tie {low0 low1 low2} {
-        set net [odb::dbNet_create $block spare_${group}_$tie]
+        set net [odb::dbNet_create $block spare_${group}_${tie}_net]
         [[$block findInst spare_${group}_$tie] findITerm L_LO] connect $net
         lappend low $net
     }
-    set high [odb::dbNet_create $block spare_${group}_high]
+    set high [odb::dbNet_create $block spare_${group}_high_net]
     [[$block findInst spare_${group}_high] findITerm L_HI] connect $high
     set count 0
     dict for {role master_name} $::zsu_spare_cells {

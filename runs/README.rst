@@ -70,7 +70,7 @@ shown before any hold repair, which happens after the clock tree.
      - +0.02 (fast)
      - 0
      - not run
-     - not read
+     - 862,662
    * - R6
      - f693a1f
      - detailed route, stopped in pass 4
