@@ -19,8 +19,9 @@ table, the protocol models and the integration notes.
 The RTL, reference model, testbench and protocol models are complete, and the
 flow runs from synthesis to placement on the planned floorplan, with full
 scan and spare groups, and on through the clock tree and global routing.
-Detailed routing, GDS and the complete sign-off run are not done yet, so the
-block is **not signed off**. RTL freeze has not been declared. Revision B does not
+Detailed routing was stopped at 2,805 markers after three passes (run R6),
+so GDS and the complete sign-off run are not done yet, and the block is
+**not signed off**. RTL freeze has not been declared. Revision B does not
 exist yet.
 
 ## Targets and results
@@ -32,12 +33,12 @@ exist yet.
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | bench, 71abfdf |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | bench, 71abfdf |
 | Size | about 31,000 cells (limit 62,000) | 37,161 cells after synthesis | R1, a1e94fa |
-| Utilization | 53% | 54.3% placed with scan and spares (core height 1,480 um) | R4, f693a1f |
+| Utilization | 53% | 54.3% placed with scan and spares (core height 1,480 um); 58.3% after global route | R4, R6 |
 | Same-pixel loop slack | at least 1.2 ns | +4.26 ns placed, not yet routed | R2, aa58583 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | 2.738 ns, 0.643 ns at the slow corner, estimated wires (skew misses) | R5, f693a1f |
 | Setup and hold after global route | 0 ns | core_clk setup 0.000 ns (slow), hold +0.020 ns (fast), estimated | R5, f693a1f |
 | Static IR drop | 3% | not measured | |
-| Spare cells | 3% of cell area, 100 um | placed, not yet measured by the spare check | R4, f693a1f |
+| Spare cells | 3% of cell area, 100 um | 136 groups, 4.28% placed (check passes); 3.63% after the clock tree, 4 cells at up to 103.6 um (check fails) | R4, R6 |
 | Bench coverage | 90% lines and branches | 99.66% lines, 98.97% branches | signoff coverage, 71abfdf |
 | Mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | signoff mutants, 71abfdf |
 
@@ -80,6 +81,16 @@ Build results go to `build/`, which is not committed.
   capture flops at the fast corner (run R5).
 - Gate-level simulation, equivalence, crossings, routing, power, IR drop,
   DRC and LVS have not been run, because no routed database exists yet.
+  The sign-off configuration has no `[[crossing]]` entries yet, so the
+  crossings check will fail until the synchronizers and the AHB reset are
+  listed.
+- After the clock tree and hold repair the cells fill 58.3% of the core
+  (run R6), so the 53% outline must be sized again at RTL freeze.
+- The spare check fails on the clock tree database: hold repair put delay
+  cells into the scan hops of spare flops, and four hold cells lie up to
+  103.6 um from a group (run R6).
+- The clock tree is the tool's own with project hooks; the planned trunk up
+  the corridor is not built.
 - The LANES = 1 setting is tested in RTL only. Its floorplan is not built.
 - `make model` needs the Debian package `rumur`, which the project does not
   install; the model runner fails with an install hint when it is missing.
