@@ -13,6 +13,7 @@ CASE_WORDS = 16384
 BAND = 0x800000
 EXTREME_GRID = [(-8, 7), (7, -8), (-8, -8), (7, 7)]
 EXTREME_GRID_MIRROR = [(7, 7), (-8, 7), (7, -8), (-8, -8)]
+BOOTH_SWEEP = [0, 2, 5, 7, -8, -6, -3, -1]
 COMMAND = "python3 model/zsu_cases.py"
 
 
@@ -360,7 +361,33 @@ def case_odd_pixel(rng):
             delta = rng.choice([-1, 0, 1]) if rng.random() < 0.7 else rng.randint(-64, 64)
             tile.near(pair, tile.cover(), 0xF if rng.random() < 0.6 else tile.cover(), pixel=1, delta=delta, dzdx=dzdx)
         tiles.append(tile)
+
+    # Sweep every sample's offsets over the Booth codes against steep stored planes
+    # Eight offsets cover every radix-4 Booth code of both digits of a 4-bit offset, which is all that the
+    # evaluators decode, and keep the case inside the bench's word limit. A stored dzdy of 1000 or more moves
+    # the depth of a wrongly decoded sample far past a face aimed within one unit of it.
+    for number in range(len(BOOTH_SWEEP)):
+        offsets = [(BOOTH_SWEEP[(3 * number + s + 1) % 8], BOOTH_SWEEP[(number + 2 * s) % 8]) for s in range(4)]
+        tile = TileBuilder(rng, pack_sample_pos(offsets), kinds={"planar1": 40, "planar2": 40, "explicit": 20})
+        for pair in range(256):
+            steep_pixel(tile, pair)
+        for _ in range(150):
+            pair = rng.randrange(256)
+            sample = 0 if rng.random() < 0.5 else rng.randrange(4)
+            cover1 = 0xF if rng.random() < 0.5 else (1 << sample) | rng.getrandbits(4)
+            tile.near(pair, tile.cover(), cover1, pixel=1, sample=sample, delta=rng.choice([-1, 0, 0, 1]))
+        tiles.append(tile)
     return tiles
+
+
+def steep_pixel(tile, pair):
+    """Give the odd pixel of a pair planes with a large dzdy."""
+    rng = tile.rng
+    tile.set_pixel(pair, 1, "planar1" if rng.random() < 0.6 else "planar2")
+    pixel = tile.pixels[pair][1]
+    for p in range(pixel.planes):
+        dzdy = rng.choice([1, -1]) * rng.randint(1000, 300000)
+        pixel.depth_words[2 * p], pixel.depth_words[2 * p + 1] = plane_words(tile.depth(), tile.slope(), dzdy)
 
 
 def case_registers(rng):
