@@ -39,8 +39,8 @@ exist yet.
 | Setup and hold after global route | 0 ns | core_clk setup 0.000 ns (slow), hold +0.020 ns (fast), estimated | R5, f693a1f |
 | Static IR drop | 3% | not measured | |
 | Spare cells | 3% of cell area, 100 um | 136 groups, 4.28% placed (check passes); 3.63% after the clock tree, 4 cells at up to 103.6 um (check fails) | R4, R6 |
-| Bench coverage | 90% lines and branches | 99.66% lines, 98.98% branches | signoff coverage in make ci, f693a1f |
-| Mutants | 85% and 70% | 93.3% (28 of 30), 85% (17 of 20) | signoff mutants in make ci, f693a1f |
+| Bench coverage | 90% lines and branches | 99.7% lines, 99.0% branches | signoff coverage,mutants, d3810ba |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 85% (17 of 20) | signoff coverage,mutants, d3810ba |
 
 Figures name the run in [runs/](runs) that made them. `signoff` figures come
 from `signoff run signoff/zsu.toml --only ...` on the named commit.
@@ -69,17 +69,16 @@ Build results go to `build/`, which is not committed.
 
 ## Known weaknesses and open items
 
-- Five mutants survive the bench on commit f693a1f (28 of 30 and 17 of 20
-  are caught, above the bars), and each still needs a better test. Two in
-  the register file (`bus_state` stuck in the `core_lost` logic, and the
+- Four mutants survive the bench (29 of 30 and 17 of 20 are caught, above
+  the bars), and each still needs a better test or a proof. Two in the
+  register file (`bus_state` stuck in the `core_lost` logic, and the
   acknowledge synchronizer stuck in the release step) change only wait
   states that the interface leaves open, and their proofs did not finish.
   One holds the AHB reset synchronizer's `test_mode` bypass at 0, which only
   delays a release in scan mode, and the bench never sets `test_mode`. One
-  removes the reset of the loop register's valid bit, whose only effect is
-  in the first cycle of a reset while the bank clocks are gated. One sticks a
-  term of the Booth digit decode in `zsu_plane_eval` (lane 1, stored plane
-  0, sample 0, y offset), which the cases do not reach with a nonzero slope.
+  removes the reset of the loop register's valid bit, which takes the
+  cleared operation valid one clock into any reset, so it differs only if
+  the clock stops during a reset.
 - The clock tree measured on estimated wires has 0.643 ns of skew at the
   slow corner (limit 0.6 ns), and two banks run up to 0.032 ns behind their
   capture flops at the fast corner (run R5).
