@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/zsu.toml
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 include scripts/signoff/signoff.mk
 
@@ -17,7 +18,8 @@ help:
 	@echo "make ci          tests run on every landing (function checks, flow to global placement, early sign-off)"
 	@echo "make bench       testbench runs in Verilator"
 	@echo "make place       synthesis, floorplan and global placement"
-	@echo "make signoff     full rebuild to GDS and the complete sign-off run"
+	@echo "make signoff     full rebuild to GDS, the complete sign-off run, project checks and hand-off views"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration"
 	@echo "make model       protocol models (rumur), outside CI"
 
 # Update the locked limits
@@ -34,9 +36,11 @@ check-early: place
 
 ci: check-function check-early check-floorplan check-floorplan-test
 
-# Rebuild to GDS and run the complete sign-off, then the project checks
+# Rebuild to GDS and run the complete sign-off, then the project checks and the hand-off views
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory check-power-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/zsu || status=1; \
 	$(MAKE) --no-print-directory check-project || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -1,11 +1,16 @@
-include = "signoff/zsu.limits.toml"
+include = ["signoff/zsu.limits.toml", "signoff/zsu_power.toml"]
 design = "design.json"
 # The decks and the equivalence proof on a 2.4 by 1.6 mm die run past the stock time-outs
 patience = 3
 
+# Routed database by default
+# Pass another one with -D database=PATH to judge the logic checks on an earlier stage.
+[vars]
+database = "build/zsu/final.odb"
+
 [files]
 synth = "build/zsu/synth.v"
-odb = "build/zsu/final.odb"
+odb = "$database"
 gds = "build/zsu/final.gds"
 
 [[mode]]
@@ -31,3 +36,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# Static IR at the bench's sustained workload
+# The feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, are generated
+# from the floorplan into signoff/zsu_power.toml.
+[power]
+workload = "test=workload"
+
+# Register handshake, ahb_hclk to core_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.request", "u_regfile.ack", "u_regfile.core_up"]
+reason = "Request, ack and core_up are the levels of the four-phase register handshake. Each is a flop output that changes at most once per phase and then waits for the other side's answer, which makes a two-flop synchronizer (zsu_sync) in the receiving domain enough."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.request_offset", "u_regfile.request_write", "u_regfile.request_data"]
+reason = "The held request is loaded at the ahb_hclk edge at which request rises and is not loaded again until ack_seen has risen and fallen, so it is stable whenever the core samples it. The core writes a register, or loads read_data, only on execute, which follows from request_seen out of u_request_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data", "u_regfile.refused"]
+reason = "The core loads read_data and refused at the edge at which ack rises and holds them until the next request, which cannot start before ack has fallen. The AHB side takes them into hrdata and refused_seen only in BUS_REQUEST with ack_seen high, which follows from u_ack_sync."
+
+# Resets in functional mode
+[[crossing]]
+scheme = "other"
+from = ["ahb_hresetn"]
+to = ["u_regfile.bus_state", "u_regfile.hreadyout", "u_regfile.hresp", "u_regfile.access_offset", "u_regfile.access_write", "u_regfile.access_word"]
+modes = ["func"]
+reason = "The bus state, the response and the address-phase flops take ahb_hresetn directly, so that a transfer in the first cycle after the release is taken and its data phase waits with HREADYOUT low until u_ahb_reset_sync releases the rest of the slave. This is safe because the fabric releases ahb_hresetn synchronously to ahb_hclk, as AHB-Lite requires and the Dracaenite-ZSU interface states under Resets."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_hresetn"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain (u_core_reset_sync, u_ahb_reset_sync)."
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ahb_hresetn"]
+modes = ["shift"]
+reason = "In scan shift test_mode bypasses both reset synchronizers, and each reset pin reaches the clear of every flop in its domain directly. Both resets are held high while shifting, so no reset edge meets a shift clock."
