@@ -5,9 +5,10 @@
 # take DOUT, and the SRAM input hold wants them early too, but by no more than 0.3 ns. The tree builder
 # balances the bank gate like any other sink, so each bank gate is moved up its branch until its macros
 # lead their capture flops by about lead_target at the slow corner. The fast corner leads by less, because
-# the long bank wires do not scale with the cells.
-set lead_target 0.22
-set lead_limit 0.28
+# the long bank wires do not scale with the cells. The target sits well under 0.3 ns because the leads
+# grew by up to 0.1 ns between this estimate and the global-route wires (run R5).
+set lead_target 0.16
+set lead_limit 0.22
 set block [ord::get_db_block]
 
 proc zsu_clock_arrival {pin} {

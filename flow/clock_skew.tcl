@@ -4,8 +4,9 @@
 # The tree builder balances the gated branches against the free ones only coarsely, so free leaves arrive
 # up to 0.9 ns before the flops behind the large clock gates. Each leaf buffer whose sinks all arrive more
 # than skew_target ahead of the latest sink at the slow corner gets buffers in front of it. Clock gates
-# that drive their flops directly are treated the same way.
-set skew_target 0.3
+# that drive their flops directly are treated the same way. The flop spread grew from the target to
+# 0.43 ns after repair and global routing (run R5), so the target is kept under half of the 0.6 ns limit.
+set skew_target 0.25
 set step_delay 0.12
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_buf_4]

@@ -41,7 +41,7 @@ export SYNTH_MEMORY_MAX_BITS = 2048
 # The die is a 3:2 rectangle around a core of ZSU_CORE_HEIGHT with ZSU_MARGIN all round. The core corner
 # sits on the site grid (0.48 um) in x and on the row grid (3.78 um) in y, as initialize_floorplan wants,
 # and the core holds whole sites and rows.
-export ZSU_CORE_HEIGHT ?= 1480
+export ZSU_CORE_HEIGHT ?= 1500
 export ZSU_MARGIN ?= 40
 ZSU_OUTLINE := $(shell awk -v core=$(ZSU_CORE_HEIGHT) -v margin=$(ZSU_MARGIN) 'BEGIN { \
     die_y = core + 2 * margin; die_x = 1.5 * die_y; \
@@ -97,6 +97,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL := $(ZSU_FLOW)/route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 3
+
+# Skip timing repair on global-route wires
+# The flow's repair after global routing works in the combined mode, in which scan_en is free, and it
+# stalled for over 380 passes on one scan data input that neither sign-off mode times. Timing is closed
+# after the clock tree, and the routed database is repaired by ECO where extraction shows a miss.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL := $(ZSU_FLOW)/route_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -13,22 +13,46 @@ FLOW_PLACED := $(FLOW_OUT)/placed.odb
 FLOW_CTS := $(FLOW_OUT)/cts.odb
 FLOW_FINAL := $(FLOW_OUT)/final.odb
 FLOW_SETTINGS := flow/config.mk constraints/zsu.sdc
-FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.tcl floorplan.tcl pdn.tcl \
+SYNTH_INPUTS := $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.tcl floorplan.tcl pdn.tcl \
     check_supplies.tcl scan_replace.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl check_constraints.tcl place_repair.tcl \
+PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl check_constraints.tcl place_repair.tcl \
     place_finish.tcl)
+CTS_INPUTS := $(addprefix flow/,cts_finish.tcl clock_skew.tcl clock_banks.tcl)
+ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
+FINAL_INPUTS := $(addprefix flow/,final.tcl image.tcl)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place place-report layout-image check-floorplan check-floorplan-test cts route final \
-    stage-report clean-flow
+    stage-report clean-flow power-sources check-power-sources
+
+# Stamp each stage's committed inputs by content
+# A fresh checkout gives every file a new date, so each stage depends on a stamp that is rewritten only
+# when the content of its inputs changes. A stage then reruns after a real change and not after a checkout.
+FLOW_STAMP = $(FLOW_OUT)/$(1).inputs
+
+$(FLOW_OUT)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
+
+.PHONY: FORCE
+FORCE:
 
 # Synthesis
 synth: $(FLOW_SYNTH)
 
-$(FLOW_SYNTH): $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
+$(FLOW_SYNTH): $(call FLOW_STAMP,synth)
 	@echo "flow: synthesis with LANES=$(LANES)"
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -38,7 +62,7 @@ $(FLOW_SYNTH): $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
 # Floorplan, pins, macros and power grid
 floorplan: $(FLOW_FLOORPLAN)
 
-$(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(FLOORPLAN_SCRIPTS)
+$(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(call FLOW_STAMP,floorplan)
 	@echo "flow: floorplan"
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
@@ -46,7 +70,7 @@ $(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(FLOORPLAN_SCRIPTS)
 # Global and detailed placement
 place: $(FLOW_PLACED)
 
-$(FLOW_PLACED): $(FLOW_FLOORPLAN) $(PLACE_SCRIPTS)
+$(FLOW_PLACED): $(FLOW_FLOORPLAN) $(call FLOW_STAMP,place)
 	@echo "flow: placement"
 	$(ORFS) clean_place
 	$(ORFS) place
@@ -88,7 +112,7 @@ check-floorplan-test: $(FLOW_PLACED)
 # Each later stage restarts from the database that the stage before it saved.
 cts: $(FLOW_CTS)
 
-$(FLOW_CTS): $(FLOW_PLACED)
+$(FLOW_CTS): $(FLOW_PLACED) $(call FLOW_STAMP,cts)
 	@echo "flow: clock tree"
 	cp $(FLOW_PLACED) $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) clean_cts
@@ -99,7 +123,7 @@ $(FLOW_CTS): $(FLOW_PLACED)
 # Global route, antenna repair, fill and detailed route
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_CTS)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_CTS) $(call FLOW_STAMP,route)
 	@echo "flow: global route"
 	cp $(FLOW_CTS) $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) clean_route
@@ -111,7 +135,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_CTS)
 # Final database, parasitics, GDS with the macros merged, netlists and spare-cell map
 final: $(FLOW_FINAL)
 
-$(FLOW_FINAL): $(FLOW_RESULTS)/5_route.odb
+$(FLOW_FINAL): $(FLOW_RESULTS)/5_route.odb $(call FLOW_STAMP,final)
 	@echo "flow: final database and GDS"
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -120,6 +144,15 @@ $(FLOW_FINAL): $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_OUT)/final.def
 	ZSU_ODB=$@ ZSU_OUT=$(FLOW_OUT) $(FLOW_OPENROAD) flow/final.tcl
 	ZSU_ODB=$@ ZSU_PNG=$(FLOW_OUT)/final.png QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl
+
+# Feed points of the static IR analysis, from the power grid of the floorplan
+power-sources: $(FLOW_FLOORPLAN)
+	ZSU_ODB=$(FLOW_FLOORPLAN) ZSU_POWER_TOML=signoff/zsu_power.toml $(FLOW_OPENROAD) flow/power_sources.tcl
+
+# The committed feed points must match the final layout's grid
+check-power-sources: $(FLOW_FINAL)
+	ZSU_ODB=$(FLOW_FINAL) ZSU_POWER_TOML=$(FLOW_OUT)/zsu_power.toml $(FLOW_OPENROAD) flow/power_sources.tcl
+	cmp $(FLOW_OUT)/zsu_power.toml signoff/zsu_power.toml
 
 # Timing of a stage at each corner in each mode
 stage-report:

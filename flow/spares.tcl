@@ -21,7 +21,7 @@ set ::zsu_spare_cells {
     low2 sg13g2_tielo
     high sg13g2_tiehi
 }
-set ::zsu_spare_reach 96.0
+set ::zsu_spare_reach 90.0
 
 # Grid a box so that every point lies within reach of a grid point
 # Of the grids whose half cell diagonal stays within reach, the one with the fewest points is taken.

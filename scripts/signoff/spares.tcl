@@ -116,7 +116,7 @@ if {$beyond} {
     check::say [format "every cell within %.0f um of a spare group" $max_distance]
 }
 
-# Trace a net back to its source through buffers, inverters and clock gates
+# Trace a net back to its source through buffers, delay cells, inverters and clock gates
 proc source_of {net} {
     for {set step 0} {$step < 64} {incr step} {
         if {$net eq "NULL"} {
@@ -139,7 +139,7 @@ proc source_of {net} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         switch -glob $master {
-            sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+            sg13g2_buf_* - sg13g2_dly* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
             sg13g2_*lgcp_* { set net [[$inst findITerm CLK] getNet] }
             default { return cell:$master/[[$driver getMTerm] getName] }
         }
@@ -147,7 +147,7 @@ proc source_of {net} {
     return "too deep"
 }
 
-# Follow a scan flop's output forward to the next chain element through buffers
+# Follow a scan flop's output forward to the next chain element through buffers and hold delay cells
 proc next_in_chain {net} {
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         foreach term [$net getBTerms] {
@@ -161,7 +161,7 @@ proc next_in_chain {net} {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
                 return 1
             }
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dly)} [$master getName]]} {
                 set buffer [[[$iterm getInst] findITerm X] getNet]
             }
         }
