@@ -43,6 +43,36 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 [power]
 workload = "test=workload"
 
+# Reserved bits of the links
+[[allow]]
+what = "constant_output"
+names = ["hub_ul_data[48]", "hub_ul_data[49]", "hub_ul_data[50]", "hub_ul_data[51]", "hub_ul_data[52]",
+    "hub_ul_data[53]", "hub_ul_data[54]", "hub_ul_data[55]", "hub_ul_data[56]", "hub_ul_data[57]",
+    "hub_ul_data[58]", "hub_ul_data[59]", "hub_ul_data[60]", "hub_ul_data[61]", "hub_ul_data[62]",
+    "hub_ul_data[63]", "hub_ul_data[112]", "hub_ul_data[113]", "hub_ul_data[114]", "hub_ul_data[115]",
+    "hub_ul_data[116]", "hub_ul_data[117]", "hub_ul_data[118]", "hub_ul_data[119]", "hub_ul_data[120]",
+    "hub_ul_data[121]", "hub_ul_data[122]", "hub_ul_data[123]", "hub_ul_data[124]", "hub_ul_data[125]",
+    "hub_ul_data[126]", "hub_ul_data[127]"]
+reason = "An unload beat has the layout of load beat 3p+2, with zeros in bits 63:48 and 127:112 between the mode words and the next field, as the interface specification states under Unload and mask beats."
+
+[[allow]]
+what = "unread_input"
+names = ["rast_data[18]", "rast_data[19]", "rast_data[20]", "rast_data[21]", "rast_data[22]",
+    "rast_data[23]", "rast_data[24]", "rast_data[25]", "rast_data[26]", "rast_data[27]", "rast_data[28]",
+    "rast_data[29]", "rast_data[30]", "rast_data[31]", "rast_data[58]", "rast_data[59]", "rast_data[60]",
+    "rast_data[61]", "rast_data[62]", "rast_data[63]", "rast_data[104]", "rast_data[105]",
+    "rast_data[106]", "rast_data[107]", "rast_data[108]", "rast_data[109]", "rast_data[110]",
+    "rast_data[111]", "rast_data[112]", "rast_data[113]", "rast_data[114]", "rast_data[115]",
+    "rast_data[116]", "rast_data[117]", "rast_data[118]", "rast_data[119]", "rast_data[120]",
+    "rast_data[121]", "rast_data[122]", "rast_data[123]", "rast_data[124]", "rast_data[125]",
+    "rast_data[126]", "rast_data[127]"]
+reason = "Bits 31:18, 63:58 and 127:104 of a face beat are reserved and ignored, as the interface specification's face beat table states."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "The interface specification (Registers) ignores address bits 1:0, since only word accesses are supported, and takes SEQ transfers like NONSEQ, so only HTRANS[1] is read."
+
 # Register handshake, ahb_hclk to core_clk and back
 [[crossing]]
 scheme = "synchroniser"
