@@ -5,11 +5,13 @@
 # take DOUT, and the SRAM input hold wants them early too, but by no more than 0.3 ns. The tree builder
 # balances the bank gate like any other sink, so each bank gate is moved up its branch until its macros
 # lead their capture flops by about lead_target at the slow corner. The fast corner leads by less, because
-# the long bank wires do not scale with the cells. The target sits well under 0.3 ns because the leads
-# grew by up to 0.1 ns between this estimate and the global-route wires (run R5).
+# the long bank wires do not scale with the cells. The target sits in the middle of the 0 to 0.3 ns window.
 set lead_target 0.16
 set lead_limit 0.22
+set bank_step_delay 0.12
+set bank_delays 0
 set block [ord::get_db_block]
+set bank_delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc zsu_clock_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
@@ -92,6 +94,28 @@ foreach gate [$block getInsts] {
     if {$best_net ne [$clock_pin getNet]} {
         $clock_pin disconnect
         $clock_pin connect $best_net
+    }
+
+    # Delay a bank that leads by too much
+    # A bank whose gate the tree builder put early can only be slowed down. Buffers go in front of its gate
+    # until the middle of its leads is nearest the target.
+    set middle [expr {($lead_min + $lead_max) / 2.0 + $best_gain}]
+    set steps [expr {int(round(($middle - $lead_target) / $bank_step_delay))}]
+    lassign [$gate getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+        set name bankdelay_[incr bank_delays]
+        set buffer [odb::dbInst_create $block $bank_delay_master $name]
+        set next [odb::dbNet_create $block ${name}_net]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm X] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $clock_pin disconnect
+        $clock_pin connect $next
+    }
+    if {$steps > 0} {
+        puts [format "zsu: bank %s delayed by %d buffers" $bank $steps]
     }
 }
 
