@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/zsu.toml
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 include model/murphi/model.mk
 include scripts/signoff/signoff.mk

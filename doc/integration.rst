@@ -198,11 +198,15 @@ Scan
 
 Only these two modes are timed. The block has twelve chains on
 ``scan_in[11:0]`` and ``scan_out[11:0]``. A chain holds at most 600 flops and
-never mixes clocks. Chain 11 carries the ``ahb_hclk`` flops and chains 0 to
-10 the ``core_clk`` flops, spare flops included. The chain
-lengths will be taken from the scan insertion run in runs/. The SRAM BIST
-inputs are tied inactive, so the macros are tested only through tile load
-and unload.
+never mixes clocks. Chain 11 carries the 108 ``ahb_hclk`` flops and chains 0
+to 10 the 5,257 ``core_clk`` flops, spare flops included, 477 or 478 to a
+chain (run R7). The SRAM BIST inputs are tied inactive, so the macros are
+tested only through tile load and unload.
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed, so
+``core_rst_n`` and ``ahb_hresetn`` reach the flops of their domain directly,
+and ``scan_en`` opens every clock gate. Hold both resets high while you
+shift.
 
 Revisions
 ---------

@@ -440,12 +440,32 @@ RTL freeze the trial core is 2,080 by 1,360 um, so the die is 2,160 by
 
 The first placement on the trial core filled 59.9% of it (run R2 in
 runs/), above the 53% of the outline rule, before scan, spares and the clock
-tree were in. The core height is therefore set to 1,480 um for the first full
-pass. The die is then 2,340 by 1,560 um, and snapping the core to the site
-and row grid gives a core of 2,259.4 by 1,474.2 um. The channels grow to
-(1,474.2 - 841.82) / 3 = 210.8 um and the corridor to 2,259.4 - 2 x 702.83 =
-853.7 um. The figures of the tables in this section are those of the trial
-core, and the outline is fixed again at RTL freeze.
+tree were in. The first full pass used a core height of 1,480 um (runs R4 to
+R6). At RTL freeze the placed cells, with scan and 150 spare groups, take
+0.735 mm\ :sub:`2`, so the outline rule below asks for a core of
+(1.078 + 0.735) / 0.53 = 3.42 mm\ :sub:`2`. The frozen outline is:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - die
+     - 2,370 x 1,580 um (3.745 mm\ :sup:`2`)
+   * - core, on the site and row grid
+     - 2,289.12 x 1,493.10 um (3.418 mm\ :sup:`2`)
+   * - cells and macros over the core at placement
+     - 53.0% (run R7)
+   * - channel height
+     - (1,493.1 - 841.82) / 3 = 217.1 um
+   * - corridor width
+     - 2,289.12 - 2 x 702.83 = 883.5 um
+
+The flow sets it with ``ZSU_CORE_HEIGHT = 1500`` in flow/config.mk. The
+figures of the other tables in this section are those of the trial core.
+The clock tree, hold repair and antenna diodes add cell area after
+placement, so the routed design fills more of the core than 53%.
 
 Macro stacks
 ~~~~~~~~~~~~
@@ -618,8 +638,25 @@ capture flops, because the macro read is the tightest fixed path.
 
 ``ahb_hclk`` has its own small tree at the south end of the corridor, where
 the AHB side of ``zsu_regfile`` sits. In scan shift both clocks run at
-25 MHz (40 ns) on the same trees. The measured insertion delay and skew will
-be taken from runs/.
+25 MHz (40 ns) on the same trees.
+
+As built, the tree is OpenROAD's own, rooted at the south center, with
+project steps after it (``flow/cts_finish.tcl``). The planned trunk up the
+corridor was not built. The steps are, in order:
+
+#. Flop and macro clock pins more than 150 um from their driver get a buffer
+   near them (``clock_split.tcl``), because the tree builder hangs some on
+   nets up to 600 um wide, where the typical-corner clock-pin slew reached
+   0.49 ns against the 0.15 ns that sign-off allows.
+#. Leaves whose flops arrive more than 0.25 ns ahead of the latest sink get
+   delay buffers in front of them (``clock_skew.tcl``).
+#. Each bank gate is moved up its branch, or delayed, so that its macros lead
+   their capture flops by about 0.16 ns (``clock_banks.tcl``).
+
+These steps estimate clock wires at 1.47 ohm/um and 0.175 fF/um, the mix of
+layers that the routed clock nets use, because the platform's Metal2 figures
+made the banks look 0.1 to 0.2 ns later than extraction showed. The measured
+insertion delay, skew and lead are in runs/ and in the README.
 
 Power grid
 ----------
@@ -688,7 +725,10 @@ group. In the trial core this gives three patterns:
 
 The channel pattern holds only while a channel is at most
 2 x sqrt(100^2 - 45^2) = 178.6 um high, so a taller channel after freeze gets
-closer spacing from the same computation. The 102 groups give
+closer spacing from the same computation. The flow lays the grid out for a
+reach of 90 um rather than 100 um, because legalization moves a group by a
+few um and four cells of R6 ended up to 103.6 um from a group. On the frozen
+outline this gives 150 groups (run R7). The 102 groups give
 102 x 201.4 = 20,500 um\ :sup:`2`, or 4.9% of the 0.422 mm\ :sup:`2` of cells
 that the trial core holds. The rule of at least 3% is met for up to
 0.67 mm\ :sup:`2` of standard cells. A project script checks the 100 um rule

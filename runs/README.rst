@@ -81,6 +81,26 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - 2,805 after pass 3
      - 862,662
+   * - R6a
+     - f693a1f
+     - R5 routed to the end, final, GDS, sign-off rehearsal
+     - 1,480 um
+     - -1.855 (extracted)
+     - -40.33
+     - -0.256 (slow), -0.140 (fast)
+     - 0
+     - 0 (router)
+     - 862,662
+   * - R7
+     - 8f884e7
+     - placement on the frozen outline, on to detailed route
+     - 1,500 um
+     - +0.14 placed, +0.03 at global route (estimated)
+     - 0.00
+     - +0.09 (fast, estimated)
+     - 0
+     - 0 (router)
+     - 734,700 placed
 
 Records:
 
@@ -95,5 +115,9 @@ Records:
   lead.
 * ``r6_detailed_route.rst`` (R6): the stopped detailed route and the findings
   of the late stages.
+* ``r6a_route_and_rehearsal.rst`` (R6a): the same route taken to the end, and
+  a sign-off rehearsal on it.
+* ``r7_frozen_outline.rst`` (R7): placement on the frozen outline, the route,
+  and the clock tree trials that led to R8.
 
 ``placed.png`` is the placed layout of R4.

@@ -8,6 +8,12 @@ patience = 3
 [vars]
 database = "build/zsu/final.odb"
 
+# Run the kit's main DRC deck, as a release does at this size
+# The extra rules ran past 90 minutes on this die in the R6 rehearsal. A release of over 10,000 cells leaves
+# them out too.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/zsu/synth.v"
 odb = "$database"

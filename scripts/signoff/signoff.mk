@@ -20,7 +20,7 @@ CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_SPEF ?= $(FINAL_SPEF)
 
 PROJECT_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-loop-slack \
-    check-topmetal check-scan-shift
+    check-topmetal check-scan-shift check-placed-floorplan
 CHECK_SELFTESTS := selftest-four-state selftest-clock-tree selftest-clock-slew selftest-spares \
     selftest-loop-slack selftest-topmetal selftest-scan-shift
 
@@ -63,6 +63,10 @@ check-loop-slack:
 # No TopMetal2, and TM2.bR
 check-topmetal:
 	$(PYTHON_EXE) $(CHECKS)/topmetal.py $(FINAL_GDS) zsu
+
+# Utilization, keep-outs, pin sides, macros and chains of the placed design
+check-placed-floorplan:
+	ZSU_ODB=$(PLACED_ODB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl
 
 # Shift through every scan chain
 check-scan-shift:

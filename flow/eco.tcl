@@ -1,0 +1,242 @@
+# Routed database ECO
+
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow [file dirname [file normalize [info script]]]
+
+# Extract parasitics in a session of its own
+# extract_parasitics drops the router's patches from the database that it runs on, so it never runs in the
+# session that writes the repaired database.
+if {[info exists ::env(ZSU_ECO_EXTRACT)]} {
+    read_db $::env(ZSU_ECO_EXTRACT)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $::env(ZSU_ECO_SPEF)
+    exit 0
+}
+
+set input $::env(ZSU_ECO_INPUT)
+set output $::env(ZSU_ECO_OUTPUT)
+set work $::env(ZSU_ECO_WORK)
+set sdc [expr {[info exists ::env(ZSU_SDC)] ? $::env(ZSU_SDC) : "constraints/zsu.sdc"}]
+if {![info exists ::env(FILL_CELLS)]} {
+    error "FILL_CELLS is not set"
+}
+file mkdir $work
+set started [clock seconds]
+
+proc zsu_eco_log {message} {
+    puts [format "eco: %s (%d s)" $message [expr {[clock seconds] - $::started}]]
+}
+
+# Extract a database and read its parasitics at both corners
+# The kit's rules are nominal. Capacitance is scaled by the spread of the kit's other rule sets (1.12 at
+# the slow corner, 0.88 at the fast one), as sign-off extracts them.
+proc zsu_eco_parasitics {odb stem} {
+    set raw $stem.spef
+    exec env ZSU_ECO_EXTRACT=$odb ZSU_ECO_SPEF=$raw openroad -no_init -no_splash -exit \
+        -threads [ord::thread_count] $::flow/eco.tcl > $stem.log 2>@ stderr
+    if {![file isfile $raw]} {
+        error "extraction of $odb wrote no SPEF, see $stem.log"
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $raw > ${stem}_$corner.spef
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+    file delete $raw
+    zsu_eco_log "read parasitics of $odb"
+}
+
+# Report slack and antennas
+# Setup and hold are timed with the test controls held low, as in func mode. Hold is timed again with
+# them free, as the flow's combined mode does, which covers the scan shift paths too.
+proc zsu_eco_report {when} {
+    set controls [get_ports {scan_en test_mode}]
+    set failing 0
+    set_case_analysis 0 $controls
+    foreach {check delay mode} {setup max func hold min func hold min scan} {
+        if {$mode eq "scan"} {
+            unset_case_analysis $controls
+        }
+        foreach corner {slow fast} {
+            set wns [sta::worst_slack -$delay -corner $corner]
+            set tns [sta::total_negative_slack -$delay -corner $corner]
+            puts [format "eco: %-6s %-4s %-5s %-4s wns %7.3f ns  tns %9.3f ns" $when $corner $check $mode $wns $tns]
+            if {$wns < 0} {
+                incr failing
+            }
+        }
+    }
+    set antennas [check_antennas -report_file $::work/antennas_$when.log]
+    puts "eco: $when antenna violations $antennas"
+    return [expr {$failing + $antennas}]
+}
+
+# Load both corners
+define_corners slow fast
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set views {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
+dict for {corner view} $views {
+    lassign $view cells suffix
+    read_liberty -corner $corner $kit/lib/$cells.lib
+    foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+        read_liberty -corner $corner $srams/${macro}_$suffix.lib
+    }
+}
+read_db $input
+source $kit/setRC.tcl
+zsu_eco_log "read $input"
+
+# Read the parasitics, then the constraints with the tree built
+# The SDC asks for the registers' mean clock arrival, so the extracted wires are read ahead of it.
+zsu_eco_parasitics $input $work/before
+set ::env(ZSU_MODE) func
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set failing [zsu_eco_report before]
+if {!$failing} {
+    file copy -force $input $output
+    zsu_eco_log "nothing fails, copied $input to $output"
+    exit 0
+}
+
+# Open the routing for changes
+set block [ord::get_db_block]
+remove_fillers
+source $flow/route_setup.tcl
+global_route -start_incremental
+
+# Record each cell's place and each net's pins
+proc zsu_eco_cell {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc zsu_eco_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [zsu_eco_cell $inst]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [zsu_eco_pins $net]
+    }
+}
+
+# Add diodes where the routed wires break antenna rules
+# A 30% ratio margin leaves room for the new detailed routes, which differ from the global ones.
+if {[check_antennas]} {
+    repair_antennas -ratio_margin 30
+}
+
+# Repair slew and capacitance, setup in func mode, then hold with the test controls free
+# The ECO's margins are smaller than the clock tree stage's, because only the new cells' wires are estimated here.
+set setup_margin [expr {[info exists ::env(ZSU_ECO_SETUP_MARGIN)] ? $::env(ZSU_ECO_SETUP_MARGIN) : 0.02}]
+set hold_margin [expr {[info exists ::env(ZSU_ECO_HOLD_MARGIN)] ? $::env(ZSU_ECO_HOLD_MARGIN) : 0.05}]
+set controls [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+set_case_analysis 0 $controls
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
+}
+unset_case_analysis $controls
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+zsu_eco_log "repaired timing"
+
+# Legalize new and resized cells around the unchanged ones
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [zsu_eco_cell $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [zsu_eco_cell $inst]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [zsu_eco_pins $net]
+    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
+    foreach pin $pins {
+        if {$changed} break
+        set changed [dict exists $moved [lindex [split $pin /] 0]]
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+zsu_eco_log "[dict size $moved] cells new or moved, wires of $rerouted nets removed"
+global_route -end_incremental
+
+# Route with the flow's detailed route arguments
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+    set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+    set route_args [list -droute_end_iter $iterations -verbose 1 -drc_report_iter_step 5]
+}
+set route_args [list -output_drc $work/eco_drc.rpt -output_maze $work/maze.log {*}$route_args]
+detailed_route {*}$route_args
+zsu_eco_log "detailed route done"
+
+# Repeat antenna repair on rerouted nets
+# Long nets can take a new path that breaks the rules again, and each round costs another detailed route.
+set round 0
+while {[check_antennas] && $round < 2} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+    incr round
+    zsu_eco_log "antenna round $round routed"
+}
+
+# Stop on routing violations, open nets or antennas
+set violations 0
+if {[file isfile $work/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $work/eco_drc.rpt]]]
+}
+puts "eco: after router violations $violations"
+if {$violations} {
+    error "detailed route left $violations violations, see $work/eco_drc.rpt"
+}
+if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+}
+set antennas [check_antennas -report_file $work/antennas_routed.log]
+if {$antennas} {
+    error "$antennas nets still break antenna rules, see $work/antennas_routed.log"
+}
+
+# Fill the rows again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $flow/check_supplies.tcl
+write_db $output
+zsu_eco_log "wrote $output"
+
+# Time the written database
+zsu_eco_parasitics $output $work/after
+set failing [zsu_eco_report after]
+zsu_eco_log "finished with $failing failing checks"
