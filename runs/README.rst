@@ -101,6 +101,16 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - 0 (router)
      - 734,700 placed
+   * - R8
+     - bab6574
+     - clock tree, route, ECO, GDS, complete sign-off (``make signoff``)
+     - 1,500 um
+     - -1.146 (extracted)
+     - -4.96
+     - -0.006 (fast)
+     - 0
+     - 2 (NW.b1), router 0
+     - 909,455
 
 Records:
 
@@ -119,5 +129,10 @@ Records:
   a sign-off rehearsal on it.
 * ``r7_frozen_outline.rst`` (R7): placement on the frozen outline, the route,
   and the clock tree trials that led to R8.
+* ``r8_first_signoff.rst`` (R8): the first full pass to GDS, the complete
+  sign-off in both modes and the project checks.
 
-``placed.png`` is the placed layout of R4.
+``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
+of R8, written by ``make final`` as build/zsu/final.png and reduced for this
+folder with ImageMagick (``convert final.png -resize 600x -colors 64
+routed.png``).

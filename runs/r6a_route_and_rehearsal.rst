@@ -92,5 +92,9 @@ Fixes that followed
 Not checked
 -----------
 
-The DRC deck, IR drop, mutants and the later checks of this rehearsal had
-not finished when the frozen outline's run took its place.
+The rehearsal's DRC run with the kit's extra rules was stopped after 90
+minutes without a result, and the mutants and the later checks of that run
+were stopped with it. The main DRC deck and IR drop were run again alone on
+the same GDS: DRC passed (front end, back end and wells, 31 minutes) and the
+static IR drop was 0.12% (1.38 mV) with the feed points at the strap
+crossings.
