@@ -149,3 +149,34 @@ What follows
 * Trace and clear the NW.b1 markers.
 * Bring the flop spread of the tree under 0.45 ns, and the bank lead into
   its window at every corner.
+
+R8b: the ECO without footprint matching
+---------------------------------------
+
+The routed ECO was run a second time on the R8 database (4 threads, outside
+the make flow), with ``repair_design`` and setup repair free to change cell
+footprints. It found 43 slew and 48 capacitance misses, inserted 14 buffers
+and resized 8 cells, added 9 hold buffers, rerouted 51 nets and needed one
+antenna round (37 minutes). Extracted again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8
+     - R8b
+   * - setup, func, slow
+     - -1.146 ns (TNS -4.96)
+     - -1.458 ns (TNS -8.58)
+   * - hold, fast
+     - -0.006 ns
+     - +0.023 ns
+   * - hold, slow
+     - +0.140 ns
+     - +0.183 ns
+
+Hold closed, but setup got worse. The repair times the nets it creates with
+no wire parasitics (EST-0027), so buffers that looked right before routing
+were slower once routed and extracted. A repair that estimates the new
+nets from their global route, and a second extraction round, are the next
+steps. R8b was not signed off, and the flow keeps the R8 ECO.

@@ -18,15 +18,16 @@ table, the protocol models and the integration notes.
 
 The block is **not signed off**. The first full pass runs from RTL to GDS,
 and the complete sign-off (`make signoff`, both modes, every check) has run
-on it once (run R8, flow of commit bab6574). It ended `SIGNOFF FAIL` on
+on it once (run R8, flow of commit bab6574), and `make handoff` wrote all
+eleven hand-off views from it. It ended `SIGNOFF FAIL` on
 setup and hold slack, slew and capacitance, two DRC markers and the missing
 record, and the project's clock check fails on skew and bank lead. Every
 miss stands in [signoff/pending](signoff/pending) with its figure. LVS,
 routing, antennas, IR drop, equivalence, crossings, gate-level simulation,
 power and the rest pass.
 
-**RTL freeze** is declared with this commit. The RTL is that of commit
-51d1626 and has not changed since. The frozen outline is a die of 2,370 by
+**RTL freeze** is declared. The frozen RTL is that of commit 51d1626, which
+has not changed since. The frozen outline is a die of 2,370 by
 1,580 um (3.745 mm2) around a core of 2,289.12 by 1,493.10 um, where the
 placed cells and macros fill 53.0% (run R7). Revision B does not exist yet.
 
