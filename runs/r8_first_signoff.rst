@@ -44,7 +44,10 @@ Sign-off
 --------
 
 ``SIGNOFF FAIL zsu (not signed off): 26 passed; failed: drc, slack,
-electrical, record``. Each failure stands in signoff/pending.
+electrical, record``. Each failure stands in signoff/pending. The electrical
+check also fails on five scan inputs that reach their first flop with no
+input buffer. A second complete run on the same database with ``--record``
+gave the same figures and wrote runs/signoff.csv (14 figures).
 
 .. list-table:: Worst slack by mode and corner (ns)
    :header-rows: 1

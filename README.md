@@ -22,7 +22,10 @@ on it once (run R8, flow of commit bab6574), and `make handoff` wrote all
 eleven hand-off views from it. It ended `SIGNOFF FAIL` on
 setup and hold slack, slew and capacitance, two DRC markers and the missing
 record, and the project's clock check fails on skew and bank lead. Every
-miss stands in [signoff/pending](signoff/pending) with its figure. LVS,
+miss stands in [signoff/pending](signoff/pending) with its figure, and a
+second complete run on the same database with `--record` wrote
+runs/signoff.csv. With the pending list, the slack, electrical and record
+checks were run again and end OPEN or PASS; the DRC row was not rerun. LVS,
 routing, antennas, IR drop, equivalence, crossings, gate-level simulation,
 power and the rest pass.
 
