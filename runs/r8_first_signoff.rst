@@ -92,9 +92,11 @@ sample evaluators of both lanes over 591 fF. The ECO repairs design rules
 with ``-match_cell_footprint``, so it could neither upsize that buffer nor
 the ones like it, and the slow-corner slew and capacitance misses
 (57 and 17 pins) are the same nets. The hold miss is one SRAM B_DIN pin by
-6 ps at the fast corner. The two DRC markers are NW.b1 at the corridor ends
-of the 10 um gap between macro rows 2 and 3; the cells that cause them have
-not been traced.
+6 ps at the fast corner. The two DRC markers are NW.b1 at the top corners of the
+two depth2 macros: corridor cells stand in the row 2.1 um above the macro
+edge (an o21ai_1 at x = 743.52 um in the west, an inv_2 and a fill_2 at
+x = 1,625 um in the east). The PWell between their NWell and the macro's is
+probably what the rule measures; that was not confirmed in the marker database.
 
 Other figures of the run: 57,077 placed cells in 909,455 um2 (58.1% of the
 core with the macros), 67.5 mW at the typical corner on the bench workload,
@@ -149,7 +151,8 @@ What follows
 * Repair design rules in the routed ECO without footprint matching, so that
   weak fanout buffers can be upsized. A trial of that on the R8 database is
   recorded as R8b.
-* Trace and clear the NW.b1 markers.
+* Widen the macro halo where corridor rows meet a macro corner, to clear
+  the NW.b1 markers.
 * Bring the flop spread of the tree under 0.45 ns, and the bank lead into
   its window at every corner.
 

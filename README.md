@@ -102,8 +102,9 @@ The sign-off misses of R8 are in [signoff/pending](signoff/pending). In short:
   591 fF). The same nets make the 57 slew and 17 capacitance misses. The
   routed ECO repairs design rules with footprint matching, which cannot
   upsize them. Hold misses by 6 ps at one SRAM input at the fast corner.
-- Two DRC markers of NW.b1 sit at the corridor ends of the gap between macro
-  rows 2 and 3, not yet traced to a cell.
+- Two DRC markers of NW.b1 sit at the top corners of the two depth2 macros,
+  where corridor cells stand in the row 2.1 um above the macro edge. The
+  2 um macro halo is probably too small there; a wider one is not yet tried.
 - The clock tree is the tool's own with project steps; the planned trunk up
   the corridor is not built. Its skew is 0.782 ns at the slow corner (limit
   0.6 ns), because the flops spread from 1.951 to 2.732 ns, and the bank
