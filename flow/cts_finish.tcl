@@ -12,6 +12,7 @@ if {[[ord::get_db_block] findInst clktrunk_root] eq "NULL"} {
 set ::clock_tree_built 1
 read_sdc $::env(ZSU_SDC)
 set_propagated_clock [all_clocks]
+source [file join $::env(ZSU_FLOW) loop_reserve.tcl]
 
 # Estimate clock wires as the router lays them
 # The platform's clock wire model is Metal2 (2.49 ohm/um). The routed R6 clock nets ran 23% on Metal2, 43% on
@@ -45,6 +46,85 @@ proc zsu_delay_chain {prefix inputs stages} {
     }
 }
 
+# Copy clock buffers that drive more than eight loads
+# Below some cloned clock gates the tree builder's root buffer drives 16 branch buffers (R12), above the
+# kit's fanout limit of 8. Each copy takes the loads on its own side of the median along the wider spread,
+# so the tree keeps its depth. The copies are sized down so that the gate above keeps its load. At full
+# size they made those groups the latest and cost 140 more delay buffers and 0.1 ns of insertion.
+proc zsu_split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $limit} continue
+        set buffer [$driver getInst]
+        set master [$buffer getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            puts "zsu: [$net getName] drives [llength $loads] loads from [$master getName], left as it is"
+            continue
+        }
+
+        # Order the loads along the wider spread
+        set points [lmap iterm $loads {list $iterm {*}[[$iterm getInst] getLocation]}]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+
+        # Size the buffer and its copies to share the original input load
+        set copies [expr {([llength $loads] + $limit - 1) / $limit}]
+        set share [expr {([llength $loads] + $copies - 1) / $copies}]
+        regexp {sg13g2_buf_(\d+)} [$master getName] -> size
+        set fitting 1
+        foreach candidate {2 4 8 16} {
+            if {$candidate * $copies <= $size} {
+                set fitting $candidate
+            }
+        }
+        set master [[ord::get_db] findMaster sg13g2_buf_$fitting]
+        $buffer swapMaster $master
+
+        # Hand each later share to a copy placed at its centre
+        set upstream [[$buffer findITerm A] getNet]
+        for {set copy 1} {$copy < $copies} {incr copy} {
+            set group [lrange $points [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+            set name [$buffer getName]_copy$copy
+            set clone [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $output setNonDefaultRule [$net getNonDefaultRule]
+            }
+            [$clone findITerm A] connect $upstream
+            [$clone findITerm X] connect $output
+            set x 0
+            set y 0
+            foreach point $group {
+                lassign $point iterm load_x load_y
+                $iterm disconnect
+                $iterm connect $output
+                incr x $load_x
+                incr y $load_y
+            }
+            $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $clone setPlacementStatus PLACED
+            incr split
+        }
+    }
+    puts "zsu: $split clock buffer copies for a fanout of $limit at most"
+}
+zsu_split_clock_fanout 8
+estimate_parasitics -placement
+
 # Balance the groups below the taps, then clock the banks ahead of their flops
 set ::zsu_delay_count 0
 source [file join $::env(ZSU_FLOW) clock_skew.tcl]
@@ -57,7 +137,8 @@ report_worst_slack -min
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Legalize the repair buffers
+# Split the delay chains' outputs too, then legalize the new buffers
+zsu_split_clock_fanout 8
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -108,6 +108,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Hold the rev B borrows to the reserve, less the margin kept for routing
+# Their path delay group counts in the setup figures below, so a late borrow alone makes the ECO run.
+source $flow/loop_reserve.tcl
+set_max_delay 6.25 -to $zsu_borrow_pins
+
 set failing [zsu_eco_report before]
 if {!$failing} {
     file copy -force $input $output
