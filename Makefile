@@ -57,7 +57,7 @@ release: signoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out build/signoff/zsu_release || status=1; \
 	$(MAKE) --no-print-directory revb-layout revb-xor revb-paths revb-spare-map handoff-revb || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory signoff-revb SIGNOFF_FLAGS=--record || status=1; \
 	(cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j $(NUM_CORES) --release \
 	    --out $(CURDIR)/build/signoff/zsu_revb_release) || status=1; \
 	exit $$status

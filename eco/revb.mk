@@ -13,11 +13,12 @@ REVB_BENCH_TESTS = $(BENCH_TESTS) revision_b
 revb-tree: $(REVB_TREE)/.patched
 
 # Copy rev A, apply the patch with exact context and write the rev B cases
-$(REVB_TREE)/.patched: eco/revb.patch $(REVB_SOURCES)
+$(REVB_TREE)/.patched: eco/revb.patch $(REVB_SOURCES) $(wildcard runs/revb_signoff.csv)
 	@echo "revb: patching a copy of rev A in $(REVB_TREE)"
 	rm -rf $(REVB_TREE)
-	mkdir -p $(REVB_TREE)
+	mkdir -p $(REVB_TREE)/runs
 	cp -r $(REVB_PATHS) $(REVB_TREE)/
+	if [ -f runs/revb_signoff.csv ]; then cp runs/revb_signoff.csv $(REVB_TREE)/runs/signoff.csv; fi
 	patch -d $(REVB_TREE) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < eco/revb.patch
 	cd $(REVB_TREE) && PYTHONDONTWRITEBYTECODE=1 python3 model/zsu_cases_revb.py --out tests/cases
 	touch $@

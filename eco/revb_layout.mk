@@ -80,5 +80,11 @@ handoff-revb: $(REVB_FINAL)
 	    HANDOFF_OUT=$(REVB_OUT)/handoff
 
 # Sign off rev B from the patched copy, whose paths reach the build folder as ../..
+# Rev B's record lives in runs/revb_signoff.csv, which the copy holds as its runs/signoff.csv. A run with
+# --record writes it back.
 signoff-revb: $(REVB_FINAL) revb-synth
-	cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j $(NUM_CORES) --out $(CURDIR)/build/signoff/zsu_revb
+	@status=0; \
+	(cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
+	    --out $(CURDIR)/build/signoff/zsu_revb) || status=1; \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then cp $(REVB_TREE)/runs/signoff.csv runs/revb_signoff.csv; fi; \
+	exit $$status
