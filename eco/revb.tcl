@@ -541,11 +541,17 @@ say "read back: [$read_gate getName] on [plain [$read1 getName]] with decode\
     [join [lmap net $decode {$net getName}] ", "] and $joined AND2"
 
 # Buffer the tie bit into the lanes
-# An OR2 with B left tied low serves as the buffer, one for every two sites of a lane taken from west to
-# east, because one OR2 for all four sites of lane 0 drove 0.34 pF against its limit of 0.3 pF. The
-# buffers are taken near a point 120 um from the working copy toward the sites, so that each long wire
-# starts at a driver. A gate at the far end of a 1 mm wire broke the antenna rule on Metal3, and rev B
-# cannot add a diode.
+# An OR2 serves as the buffer, one for every two sites of a lane taken from west to east, because one
+# OR2 for all four sites of lane 0 drove 0.34 pF against its limit of 0.3 pF. The buffers are taken near
+# a point 120 um from the working copy toward the sites, so that each long wire starts at a driver.
+# Rev B cannot add a diode, so every new wire must pass the antenna rule on the gate area at its far
+# end. One OR2 input (0.18 um2) carries at most 180 um of 0.2 um wire at the ratio of 200, so a buffer
+# farther than that from the working copy takes the bit on both inputs.
+# Each 1 mm wire ends on a spare MUX2 beside its pair of sites, with A0, A1 and S all on the wire, so
+# that X follows the bit. The router may step up to Metal5 anywhere along the wire, and the Metal3 and
+# Metal4 beyond that step hang on the far gates alone until Metal5 is made. In run R12 about 340 um of
+# them hung on one AO21 input (0.21 um2, ratio 320 against 200). The three MUX2 inputs give 0.86 um2,
+# and the short wire from the MUX2 to its two sites stays below 200 on one AO21 input.
 lassign [center $work_flop] flop_x flop_y
 lassign [centroid [concat {*}[dict values $tie_sites]]] sites_x sites_y
 set reach [expr {120.0 / hypot($sites_x - $flop_x, $sites_y - $flop_y)}]
@@ -564,11 +570,22 @@ dict for {scope gates} $tie_sites {
         set buffer [take_spare tie_fail sg13g2_or2_1 [list $beside_x $beside_y] "tie bit to $names"]
         set lane_net [odb::dbNet_create $block revb_tie_fail_${lane_index}_[expr {$first / 2}]]
         attach $buffer A $work_q
-        attach $buffer X $lane_net
-        foreach gate $pair {
-            attach $gate A2 $lane_net
+        lassign [center $buffer] buffer_x buffer_y
+        if {abs($buffer_x - $flop_x) + abs($buffer_y - $flop_y) > 180.0} {
+            attach $buffer B $work_q
         }
-        say "tie buffer: [$buffer getName] drives $names of $scope"
+        attach $buffer X $lane_net
+
+        set repeater [take_spare tie_fail sg13g2_mux2_1 [centroid $pair] "repeater to $names"]
+        set sites_net [odb::dbNet_create $block revb_tie_fail_sites_${lane_index}_[expr {$first / 2}]]
+        foreach pin {A0 A1 S} {
+            attach $repeater $pin $lane_net
+        }
+        attach $repeater X $sites_net
+        foreach gate $pair {
+            attach $gate A2 $sites_net
+        }
+        say "tie buffer: [$buffer getName] drives $names of $scope through [$repeater getName]"
     }
 }
 
