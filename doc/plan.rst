@@ -381,11 +381,18 @@ remove them. There are four sites per lane (one per sample), eight in all.
        the working copy, because the flop alone would drive the eight sites
        over the kit's fanout limit of 8. With one buffer per lane near the
        sites, the 1 mm wire to it broke the antenna rule, and with one
-       beside the flop it drove 0.335 pF.
+       beside the flop it drove 0.335 pF. A buffer more than 180 um from the
+       flop takes the bit on both inputs, for the gate area of its input wire.
+     - 4
+   * -
+     - one MUX2 beside each pair of sites, with the bit on A0, A1 and S, at
+       the far end of each long wire. Rev B cannot add a diode, and in run
+       R12 the wire's Metal3 and Metal4 beyond a Metal5 step hung on one AO21
+       input at an antenna ratio of 320 (limit 200).
      - 4
    * - total of the tie option
      -
-     - 19
+     - 23
 
 Each change stays within 30 gates. Channel 3 of each lane must hold at
 least four spare AND2-class gates and four AO21 gates within reach of its

@@ -149,9 +149,11 @@ set route_args [list -output_drc $work/eco_drc.rpt -output_maze $work/maze.log {
 
 # Repair, reroute and extract in rounds
 # Each round repairs on the last extraction, so a round's new nets are timed on their own routed wires in
-# the next one. Two rounds are the limit, because each costs a detailed route of 15 to 30 minutes.
-set round 0
-while {$failing && $round < 2} {
+# the next one. Three rounds are the limit, because each costs a detailed route of 15 to 30 minutes.
+# ZSU_ECO_FIRST_ROUND restarts the count where an earlier run stopped, with that round's input.
+set last_round 3
+set round [expr {[info exists ::env(ZSU_ECO_FIRST_ROUND)] ? $::env(ZSU_ECO_FIRST_ROUND) - 1 : 0}]
+while {$failing && $round < $last_round} {
     incr round
 
     # Open the routing for changes
@@ -221,7 +223,13 @@ while {$failing && $round < 2} {
             puts "eco: $name has [llength $drivers] drivers, left as it is"
             continue
         }
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation] x y
+        # Place the buffer at the driving pin, not at the cell's origin
+        # An SRAM's origin lies up to 400 um from its data pins. In R13 a buffer put there for A_DOUT[31]
+        # loaded the macro with 174 fF of wire and cost 0.45 ns of setup.
+        lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x y
+        if {!$found} {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation] x y
+        }
         insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name eco_round${round}_drive[incr driven]
@@ -306,9 +314,15 @@ while {$failing && $round < 2} {
     if {![design_is_routed]} {
         error "the ECO left unrouted nets"
     }
+    # Carry antennas that two repairs left over to the next round
+    # In R13 a diode twice failed to shield a long scan-enable net that the router had moved, so the next
+    # round starts from a fresh global route and repairs it again.
     set antennas [check_antennas -report_file $work/antennas_round$round.log]
-    if {$antennas} {
+    if {$antennas && $round == $last_round} {
         error "$antennas nets still break antenna rules, see $work/antennas_round$round.log"
+    }
+    if {$antennas} {
+        zsu_eco_log "round $round left $antennas antenna violations for the next round"
     }
 
     # Fill the rows again and connect the supplies
