@@ -149,9 +149,9 @@ set route_args [list -output_drc $work/eco_drc.rpt -output_maze $work/maze.log {
 
 # Repair, reroute and extract in rounds
 # Each round repairs on the last extraction, so a round's new nets are timed on their own routed wires in
-# the next one. Three rounds are the limit, because each costs a detailed route of 15 to 30 minutes.
+# the next one. Five rounds are the limit, because each costs a detailed route of 10 to 30 minutes.
 # ZSU_ECO_FIRST_ROUND restarts the count where an earlier run stopped, with that round's input.
-set last_round 3
+set last_round 5
 set round [expr {[info exists ::env(ZSU_ECO_FIRST_ROUND)] ? $::env(ZSU_ECO_FIRST_ROUND) - 1 : 0}]
 while {$failing && $round < $last_round} {
     incr round
@@ -177,6 +177,18 @@ while {$failing && $round < $last_round} {
         }
     }
 
+    # Repair setup on the extracted wires first
+    # The repairs below time their new nets on placement estimates, and in R13 round 4 they took a path
+    # at -0.010 ns (extracted) for +0.081 ns and left it. Here the slack is still the extraction's.
+    set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 $controls
+    # Pin swaps are left out, because the wire check below sees no pin change from them and would keep
+    # the old wires.
+    if {[sta::worst_slack -max -corner slow] < 0} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_pin_swap -verbose
+    }
+    unset_case_analysis $controls
+
     # Add diodes where the routed wires break antenna rules
     # A 30% ratio margin leaves room for the new detailed routes, which differ from the global ones.
     if {[check_antennas]} {
@@ -194,7 +206,12 @@ while {$failing && $round < $last_round} {
             lappend kept $inst
         }
     }
-    repair_design -max_wire_length 1000 -slew_margin 10 -cap_margin 10 -verbose
+    # Skip it in a round that starts with no slew or capacitance miss
+    # After the setup repair above changed a net's pins, repair_design stopped on its global route with
+    # RSZ-0074 (R13 round 5).
+    if {$rule_misses} {
+        repair_design -max_wire_length 1000 -slew_margin 10 -cap_margin 10 -verbose
+    }
     foreach inst $kept {
         $inst setDoNotTouch 1
     }
