@@ -10,11 +10,9 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R12 come from run R12, the closing run, whose routed database
-carries the clock trunk described under `Clocks`_. The complete sign-off of
-R12 did not pass: 16 clock buffers are over the kit's fanout limit of 8, and
-two rev B sites are short of their projected loop reserve. The figures can
-still change.
+Figures marked R13 come from run R13, the closing run, whose routed database
+carries the clock trunk described under `Clocks`_. Rev A of R13 passed the
+complete sign-off (``SIGNOFF PASS``) and every project check.
 
 Ports by edge
 -------------
@@ -70,10 +68,10 @@ driving each input and the loads listed below on each output.
 Pin map
 ~~~~~~~
 
-The table below is generated from the final database of R12 by
+The table below is generated from the final database of R13 by
 ``scripts/pin_table.tcl`` (run it with ``ZSU_ODB`` set to the database). It
-is identical to the table of R8, because the outline and the pins are
-frozen.
+is identical to the tables of R8 and R12, because the outline and the pins
+are frozen.
 Positions are the pin centers in um along the edge, measured from the die's
 lower left corner, so they are y values on the west and east edges and x
 values on the north and south edges. West and east pins are 1.0 by 0.2 um on
@@ -81,7 +79,7 @@ Metal3 at a 0.42 um track, and north and south pins 0.2 by 1.0 um on Metal4
 at a 0.48 um track. The bits of a bus are in order along the edge. The valid
 and ready pins of the west and east links stand among their data bits.
 
-.. list-table:: Pins of R12
+.. list-table:: Pins of R13
    :header-rows: 1
    :widths: 10 34 12 10 34
 
@@ -287,10 +285,10 @@ share with the rasterizer and shading blocks, and balance the tap so that
 their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
-against that view. ``make check-clock-tree`` measured R12 on its extracted
+against that view. ``make check-clock-tree`` measured R13 on its extracted
 final database:
 
-.. list-table:: ``core_clk`` tree in R12
+.. list-table:: ``core_clk`` tree in R13
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -299,17 +297,17 @@ final database:
      - skew
      - bank lead
    * - slow
-     - 2.470 ns
-     - 0.563 ns
-     - 0.130 to 0.228 ns
+     - 2.474 ns
+     - 0.455 ns
+     - 0.152 to 0.217 ns
    * - typical
-     - 1.593 ns
-     - 0.350 ns
-     - 0.074 to 0.145 ns
+     - 1.596 ns
+     - 0.281 ns
+     - 0.091 to 0.129 ns
    * - fast
-     - 1.113 ns
-     - 0.245 ns
-     - 0.054 to 0.108 ns
+     - 1.106 ns
+     - 0.189 ns
+     - 0.068 to 0.100 ns
 
 Every figure is within its limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
@@ -408,8 +406,8 @@ apart (the kit's TM2.bR).
 
 The specification limits the static drop to 3% per rail, and that limit is
 shared between the levels because their drops add. The block takes its drop
-from the TopMetal1 stripes down to the cells, which was 0.054% (0.643 mV) on
-VSS and 0.048% (0.572 mV) on VDD in R12. Your TopMetal2 straps and everything
+from the TopMetal1 stripes down to the cells, which was 0.054% (0.647 mV) on
+VSS and 0.048% (0.571 mV) on VDD in R13. Your TopMetal2 straps and everything
 above them must stay within the rest of the chip's budget.
 
 Scan
@@ -440,7 +438,7 @@ both resets high while you shift.
 The twelve chains run from ``scan_in[n]`` to ``scan_out[n]``. A chain never
 mixes clocks, and spare flops are on the chains like every other flop.
 
-.. list-table:: Chains in R12
+.. list-table:: Chains in R13
    :header-rows: 1
    :widths: 30 30 40
 
@@ -461,22 +459,22 @@ That is 5,397 scan flops. The SRAM BIST inputs are tied inactive, so the
 macros are tested only through tile load and unload.
 
 Every scan input has its own ``sg13g2_buf_2`` input buffer beside the pin
-(``scan_in_buffer0`` to ``scan_in_buffer11`` in R12), which feeds its chain.
-On ``scan_in[0]``, ``[2]``, ``[3]`` and ``[11]`` the hold repair put a delay
-cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those four
+(``scan_in_buffer0`` to ``scan_in_buffer11`` in R13), which feeds its chain.
+On ``scan_in[0]``, ``[2]`` and ``[11]`` the hold repair put a delay cell
+(``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those three
 pins see the input of the delay cell.
 
 Spare cells
 -----------
 
-The block holds 150 spare groups (R12), placed so that every standard cell
+The block holds 150 spare groups (R13), placed so that every standard cell
 lies within 100 um of one. A group contains two ``sg13g2_sdfrbpq_1`` flops on
 a ``core_clk`` leaf and a scan chain, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21o_1``, two ``sg13g2_inv_1``, and the tie cells that hold their
 inputs. Spare cells are named ``spare_GROUP_ROLE``, and ``make check-spares``
 writes their map (group, cell, master, position) to
-``build/zsu/spare_cells.csv``. In R12 they take 4.09% of the standard-cell
+``build/zsu/spare_cells.csv``. In R13 they take 4.08% of the standard-cell
 area.
 
 A later change of the block's function is made in metal only, on the block's
@@ -499,11 +497,9 @@ rev B adds them as a metal-only respin of rev A:
 Rev B does not go through the flow again. ``make revb-layout`` runs
 ``eco/revb.tcl`` on rev A's routed database, which rewires spare cells for the
 two changes as described under `Spare cells`_, and writes rev B's database,
-GDS, parasitics and netlist to ``build/zsu_revb/``. On R12 the change picks
-27 spare cells in 21 of the 150 groups (8 for the zero stop and 19 for the tie
-option), as listed in ``build/zsu_revb/revb_gates.txt``, but it stopped after
-its detailed route on two antenna violations of the tie bit's long nets, so
-no rev B database or view of R12 exists yet. ``make revb-xor``
+GDS, parasitics and netlist to ``build/zsu_revb/``. On R13 the change picks
+31 spare cells (8 for the zero stop and 23 for the tie option), as listed in
+``build/zsu_revb/revb_gates.txt``. ``make revb-xor``
 compares every layer below Metal1 of the two GDS files. Rev B has its own
 sign-off configuration, ``signoff/zsu_revb.toml``, which ``make signoff-revb``
 runs from a copy of the sources patched to rev B. It holds rev B's instances,
@@ -519,8 +515,7 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The table holds rev A's views of R12. Rev B's rows follow once its
-ECO on R12 completes.
+database. The checksum table holds rev A's views of R13.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +569,7 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R12 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R13 A=build/zsu/handoff B=build/zsu_revb/handoff
 
 .. list-table:: View checksums
    :header-rows: 1
@@ -588,58 +583,58 @@ view is missing::
    * - GDS
      - ``zsu.gds``
      - A
-     - R12
-     - ``074f5f1d6f35b500c1df987b4387213fff57bb3f82f412c2f5663ae202769b24``
+     - R13
+     - ``bdac8faf7cc057b3578c7b07235a2b085b191eace9b619a1343c76453596c19a``
    * - abstract LEF
      - ``zsu.lef``
      - A
-     - R12
+     - R13
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - A
-     - R12
-     - ``188e8416d724364fa660d50ffd96264bd22f248ee5b71ea222eff870b6ac003f``
+     - R13
+     - ``412324cbbb4312b2804c632ed5a0ed8fb6b59e091b8e79e88e40dea76140600c``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - A
-     - R12
-     - ``162768dd9c9f79bfd109b77a280e2f69099588a8edd2c0823aec7fd2ecaa3103``
+     - R13
+     - ``bd406e587d1de146ad91c35b9b29da730e1f15a61619842d8edc111f81e4b1af``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - A
-     - R12
-     - ``3b2ea47b38ee1d953698175bb65ccbad330828ce14e09589d5e0b3aa4f53fae2``
+     - R13
+     - ``9eb48d50cd4135484111181fb84b1a1cd6fced8df83a004853be07f88df9bc02``
    * - scan netlist
      - ``zsu.v``
      - A
-     - R12
-     - ``a5c427b33ddba0e22485a550aca749f02efa77bccbbc3beacacd1678985fd17a``
+     - R13
+     - ``b39cb09b18f5de6d3ae9e3cfef7cd7f8fe2246885fb0bf2daf0231ffe56cbc88``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - A
-     - R12
-     - ``2d30a6545dc7faaf54e02d2efa5efff9ba9069ad082bb248e850134e945d0fd0``
+     - R13
+     - ``84e3327cbb0ee5c66ce508c10b1437d5ef54c9364b910f411c555054a7375206``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - A
-     - R12
-     - ``4ecf57c6a5d544f132fb29559429968782255a3886ea37ff44113cd024b499f5``
+     - R13
+     - ``dc4fe5c3f990c5a00bf70cbc28e9d4abd2b5f3d7c9481bc8aeeaf8b9363ca3de``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - A
-     - R12
-     - ``022472930e8ccfdafc4e6eed5f22a06c4e2ce50b25766642e22f3eb659bcb29f``
+     - R13
+     - ``4989b87516cb4a09e5151f4d73ce6a4ee3e82560cf056c1031adab2cc6386706``
    * - SDC, functional
      - ``zsu_func.sdc``
      - A
-     - R12
-     - ``7e1d2f7ce42308270f9bfa1c8283c0ae0f695c4048f3a46d27ef39d39627d740``
+     - R13
+     - ``a8470ff9cb7802d2d541d7876c836fee0bbdca299da246ec8544259b5813ecfe``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - A
-     - R12
-     - ``3abbe4623f82422c290c25d6dabf5ecb8bc51ad2fbc91e844f538be794df40c6``
+     - R13
+     - ``9b83e8d7f54f858183ca9299e5653a25268548282e388c34592158acacca3ebc``
 
 Protocol models
 ---------------

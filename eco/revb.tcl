@@ -590,29 +590,34 @@ dict for {scope gates} $tie_sites {
 }
 
 # Count the spare cells per change
-set counts {zero_stop 0 tie_fail 0}
-foreach entry $used {
-    dict incr counts [lindex $entry 0]
-}
-set summary [open $reports/revb_gates.txt w]
-puts $summary [format "%-10s %6s %6s" change cells limit]
-dict for {change count} $counts {
-    puts $summary [format "%-10s %6d %6d" $change $count $max_gates]
-    say "$change uses $count spare cells (limit $max_gates)"
-}
-puts $summary ""
-puts $summary [format "%-10s %-48s %-18s %-16s %-6s %9s %9s %8s" change purpose cell master group x_um y_um away_um]
-foreach entry $used {
-    lassign $entry change purpose name master group x y gap
-    puts $summary [format "%-10s %-48s %-18s %-16s %-6s %9.2f %9.2f %8.1f" \
-        $change $purpose $name $master $group $x $y $gap]
-}
-close $summary
-dict for {change count} $counts {
-    if {$count > $max_gates} {
-        error "$change uses $count spare cells, over $max_gates"
+proc count_spares {} {
+    global used reports max_gates
+    set counts {zero_stop 0 tie_fail 0}
+    foreach entry $used {
+        dict incr counts [lindex $entry 0]
+    }
+    set summary [open $reports/revb_gates.txt w]
+    puts $summary [format "%-10s %6s %6s" change cells limit]
+    dict for {change count} $counts {
+        puts $summary [format "%-10s %6d %6d" $change $count $max_gates]
+        say "$change uses $count spare cells (limit $max_gates)"
+    }
+    puts $summary ""
+    puts $summary [format "%-10s %-48s %-18s %-16s %-6s %9s %9s %8s" change purpose cell master group x_um y_um \
+        away_um]
+    foreach entry $used {
+        lassign $entry change purpose name master group x y gap
+        puts $summary [format "%-10s %-48s %-18s %-16s %-6s %9.2f %9.2f %8.1f" \
+            $change $purpose $name $master $group $x $y $gap]
+    }
+    close $summary
+    dict for {change count} $counts {
+        if {$count > $max_gates} {
+            error "$change uses $count spare cells, over $max_gates"
+        }
     }
 }
+count_spares
 
 # Check fanout on every net that gained a load
 foreach net [$block getNets] {
@@ -656,6 +661,73 @@ if {[file isfile $reports/revb_drc.rpt]} {
 say "router violations $violations"
 set antennas [check_antennas -report_file $reports/revb_antennas.log]
 say "antenna violations $antennas"
+
+# Shield a net that still breaks the antenna rule with a spare input at the failing pin
+# Rev B cannot add a diode. The free spare inverter nearest the failing gate takes the net on its input,
+# which adds gate area at that end, and the net is routed again. In run R13 the sample-position load
+# enable (_00374_), which the tie option's hold mux joins, reached 206 against 200 at a clock gate.
+set shield_round 0
+while {$antennas && !$violations && $shield_round < 2} {
+    incr shield_round
+    set failing {}
+    set name ""
+    set pin ""
+    foreach line [split [exec cat $reports/revb_antennas.log] \n] {
+        regexp {^Net:\s+(\S+)} $line -> name
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line]} {
+            dict set failing $name $pin
+        }
+    }
+    if {[dict size $failing] == 0} {
+        error "check_antennas found $antennas nets, but $reports/revb_antennas.log names none"
+    }
+
+    global_route -start_incremental
+    dict for {name pin} $failing {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [find_net [plain $name]]
+        }
+        set gate_name [plain [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {![dict exists $inst_by_name $gate_name]} {
+            error "antenna report names an unknown pin $pin"
+        }
+        set gate [dict get $inst_by_name $gate_name]
+
+        # Book the shield to the change whose spare cells the net joins
+        set change tie_fail
+        foreach iterm [$net getITerms] {
+            set cell [plain [[$iterm getInst] getName]]
+            foreach entry $used {
+                if {[lindex $entry 2] eq $cell} {
+                    set change [lindex $entry 0]
+                }
+            }
+        }
+        set shield [take_spare $change sg13g2_inv_1 [center $gate] "antenna shield on [plain $name]"]
+        set tie [pin_net $shield A]
+        attach $shield A $net
+        if {[llength [loads $net]] > $max_fanout} {
+            error "net [plain $name] drives [llength [loads $net]] loads with its antenna shield, over $max_fanout"
+        }
+        foreach changed [list $net $tie] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        say "antenna shield: [$shield getName] on [plain $name] beside [plain $pin] ($change)"
+    }
+    count_spares
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set violations 0
+    if {[file isfile $reports/revb_drc.rpt]} {
+        set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/revb_drc.rpt]]]
+    }
+    set antennas [check_antennas -report_file $reports/revb_antennas.log]
+    say "shield round $shield_round: router violations $violations, antenna violations $antennas"
+}
 if {$violations || $antennas} {
     write_db $reports/revb_failed.odb
 }

@@ -153,6 +153,17 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - see r12_clock_trunk.rst
+   * - R13
+     - d8e1c02 to 6fa4e2b
+     - clock tree with the fanout split, route, five-round ECO, GDS,
+       ``make signoff``
+     - 1,500 um
+     - +0.062 after the ECO (ECO's own extraction)
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - router 0
+     - see r13_fanout_and_reserve.rst
 
 Records:
 
@@ -182,9 +193,12 @@ Records:
 * ``r12_clock_trunk.rst`` (R11, R12): the clock trunk, its figures against
   R8's tree, the two faults that stopped R11, and R12 from the clock tree to
   sign-off.
+* ``r13_fanout_and_reserve.rst`` (R13): the clock fanout split, the flow's
+  target on the rev B borrows, the ECO rounds and the sign-off of both
+  revisions.
 
 ``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
-of R12, written by ``make final`` as build/zsu/final.png and reduced for this
+of R13, written by ``make final`` as build/zsu/final.png and reduced for this
 folder with ImageMagick (``convert final.png -resize 600x -colors 64
-routed.png``). ``clock_tree.png`` is the clock tree of R12 after the clock
+routed.png``). ``clock_tree.png`` is the clock tree of R13 after the clock
 tree stage, written by ``make clock-image`` and reduced the same way.

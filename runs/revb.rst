@@ -66,7 +66,57 @@ antenna rule at their AO21 inputs::
    Net: revb_tie_fail_0_1      Cumulative area ratio: 319.62 (limit 200)
    Net: revb_tie_fail_1_0      Cumulative area ratio: 214.30 (limit 200)
 
-Rev B cannot add a diode, so the script stopped as it must, and no rev B
-database, XOR, path timing, hand-off view or sign-off of R12 exists. The
-next step is a second OR2 stage on those two nets, or the gate area of an
-unused spare input at each long net's end; neither was tried.
+Rev B cannot add a diode, so the script stopped as it must.
+
+The antenna report shows the cause. The router had put a short Metal5 step
+on both nets (a 1.44 um jog on ``revb_tie_fail_0_1``, the first 177 um out
+of the OR2 on ``revb_tie_fail_1_0``), and the Metal3 and Metal4 beyond it,
+about 340 um, hung on one AO21 input (0.21 um2) until Metal5 was made:
+
+.. list-table:: Antenna ratios at the AO21 inputs, R12, limit 200
+   :header-rows: 1
+
+   * - net
+     - Metal3
+     - Metal4, cumulative
+   * - ``revb_tie_fail_0_1``
+     - 190.4
+     - 319.6
+   * - ``revb_tie_fail_1_0``
+     - 120.5
+     - 214.3
+
+Each long wire now ends on a spare MUX2 beside its pair of sites, with A0,
+A1 and S on the wire (0.86 um2 of gate at the far end), and an OR2 buffer
+more than 180 um from the working copy takes the bit on both inputs
+(114cf89). The tie option then takes 23 spare cells. With the repeaters
+alone a rerouted rev A hook net (``revb_depth_equal[2]`` of lane 1, its far
+AND2 255 um from the driver) reached 206 on Metal3, and with both changes it
+stayed at 146.9. On a copy of R12's database the ECO then rerouted 130 nets
+with 0 router and 0 antenna violations, left all 447,812 instances
+unchanged, passed the base-layer XOR on all eight layers, and kept positive
+slack through every new gate (``make revb-paths``: +1.115 ns through the
+tie option's AO21, +1.337 ns through the zero stop's MUX2). A sign-off of
+that rev B database (rev A R12 as ``[frozen]`` start) failed only on the
+fanout of rev A's 16 clock buffers, and on ``record`` for want of a rev B
+row. Every other check passed, drc, lvs, equiv, rtl, frozen, gatesim, slack
+and goals among them (``lock`` is not applicable in the patched copy).
+
+The nets that rev B reroutes between distant gates can still break the rule
+in a later route, because the router chooses the layers and rev B cannot add
+a diode. The worst ratios on R12 were 163.7 (the working copy's output at its
+nearest OR2) and 146.9.
+
+R13: the ECO on the closing database
+------------------------------------
+
+On R13's database the ECO took 8 and 23 spare cells and rerouted 130 nets
+with 0 router violations, but one rev A net that it reroutes broke the
+antenna rule: ``_00374_``, the load enable of the sample-position copies,
+which the tie option's hold mux joins, reached 205.96 against 200 at the
+GATE pin of a clock gate (``_48655_``). On R12 the same net had reached
+115.2. The ECO now shields such a net: the free spare inverter nearest the
+failing pin takes the net on its input, which adds gate area at that end,
+the net is routed again, and the shield is counted with the change whose
+spare cells the net joins. At most two such rounds run before the ECO
+stops.
