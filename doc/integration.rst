@@ -515,7 +515,7 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The checksum table holds rev A's views of R13.
+database. The checksum table holds the views of both revisions of R13.
 
 .. list-table::
    :header-rows: 1
@@ -635,6 +635,61 @@ view is missing::
      - A
      - R13
      - ``9b83e8d7f54f858183ca9299e5653a25268548282e388c34592158acacca3ebc``
+   * - GDS
+     - ``zsu.gds``
+     - B
+     - R13
+     - ``02c1d8a1cbb928ce2c585309ef4e4b97a864b799ee74b96f0f7a76e0610bdff8``
+   * - abstract LEF
+     - ``zsu.lef``
+     - B
+     - R13
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - B
+     - R13
+     - ``ec0b3daa641fb5a5083e0c710ce7431e10a73ccd53d71a01c3f6c5229181fc74``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - B
+     - R13
+     - ``5bd637ae0dfcca5d5851359e1adb9b3c925674fba0e83121696f896daa2d9883``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - B
+     - R13
+     - ``3f894da7a73b71c1bd54cc188f5576a435004d9aece627c28a0ea7925f5afb3f``
+   * - scan netlist
+     - ``zsu.v``
+     - B
+     - R13
+     - ``dcede232e1ffda48fff22b236cc484025f6cb9652afbe5c400da02a65892b727``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - B
+     - R13
+     - ``8967ce41e08b0a691709ca20d47841266cf9ee7ecfb52328f980c4da00b0e91c``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - B
+     - R13
+     - ``94488ed0e083c277cf17795e9e76298d1f71e5c65910887cc5cd6c02d4f3c5be``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - B
+     - R13
+     - ``b099f6eef91022f4bd98d744bb74430c3e11ca014f59a41001a38259b6fed9ba``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - B
+     - R13
+     - ``0546a62001646ec77a09daa06a81cb4c94708918663ce092786b8f14b97fe78f``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - B
+     - R13
+     - ``61669953077b1ce857d63c83dd2b5f96f2d5054947f45b1a06c531893b6139d2``
 
 Protocol models
 ---------------

@@ -120,3 +120,35 @@ failing pin takes the net on its input, which adds gate area at that end,
 the net is routed again, and the shield is counted with the change whose
 spare cells the net joins. At most two such rounds run before the ECO
 stops.
+
+With the shield (R13B), the second route left 0 router and 0 antenna
+violations: ``spare_k39_inv1`` took ``_00374_`` beside the clock gate
+``_64465__channel2_east``, where the report now placed the failing pin. All
+447,698 instances are unchanged. The zero stop takes 8 spare cells and the
+tie option 24 (limit 30 each).
+
+.. list-table:: Rev B on R13, project checks
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - result
+   * - ``make revb-xor``
+     - PASS, all eight layers below Metal1 equal to rev A's
+       (revb_base_xor.txt)
+   * - ``make revb-paths``
+     - PASS. Tie option: worst setup slack +0.744 ns at
+       ``decrement_5[0]`` of lane 0 through ``spare_k50_ao21``, 1.522 ns
+       less than rev A there. Zero stop: +1.766 ns at ``result_count[14]``
+       of lane 0 through ``spare_k15_mux2``, 1.327 ns less than rev A there,
+       and at most 2.445 ns less at any endpoint. The shield inverter drives
+       nothing and is listed as a load only
+   * - ``make revb-spare-map``
+     - spare_map.png, used groups in red
+
+Both changes take more than the 1.2 ns reserve at some endpoints, because
+rev A's slack at those endpoints was higher than the reserve; every path
+through a rev B gate keeps positive slack. The check that makes these
+figures now names a gate's real output pin and times a gate that drives
+nothing only as a load, because the shield inverter (output Y, no load) had
+stopped it with STA-0511.

@@ -59,9 +59,17 @@ foreach inst [$block getInsts] {
     set flop [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
     set used 0
     set change tie_fail
+    set output ""
+    set drives 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set output $pin
+            if {$net ne "NULL"} {
+                set drives [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+            }
+        }
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         if {[regexp {revb_count_zero} [$net getName]]} {
             set change zero_stop
@@ -74,7 +82,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {$used} {
-        lappend cells [list $change [$inst getName] $flop]
+        lappend cells [list $change [$inst getName] $flop $output $drives]
     }
 }
 check::say "[llength $cells] used spare cells"
@@ -83,13 +91,20 @@ if {[llength $cells] == 0} {
 }
 
 # Find the worst setup path through each gate, and into each flop
+# A gate whose output drives nothing is an antenna shield, a load on its net only, and has no path.
 set results {}
+set shields {}
 foreach cell $cells {
-    lassign $cell change name flop
+    lassign $cell change name flop output drives
+    if {!$flop && !$drives} {
+        lappend shields $name
+        check::say "$name ($change) drives nothing, so it is timed only as a load"
+        continue
+    }
     if {$flop} {
         set paths [find_timing_paths -to [get_pins $name/D] -path_delay max -group_path_count 1]
     } else {
-        set paths [find_timing_paths -through [get_pins $name/X] -path_delay max -group_path_count 1]
+        set paths [find_timing_paths -through [get_pins $name/$output] -path_delay max -group_path_count 1]
     }
     if {[llength $paths] == 0 || [slack_of [lindex $paths 0]] eq ""} {
         check::fail "no timed path through $name"
@@ -144,6 +159,9 @@ foreach result [lsort -index 2 -real $results] {
         incr failing
     }
     puts $report [format "%-10s %-18s %9.3f %9s %9s  %s" $change $name $slack $before_text $used_text $endpoint]
+}
+foreach name $shields {
+    puts $report [format "%-10s %-18s %9s %9s %9s  %s" "" $name - - - "load only (antenna shield)"]
 }
 puts $report ""
 set figures {}
