@@ -187,3 +187,43 @@ Other figures of the sign-off run: 849,195 um2 of standard cells (56.4% of
 the core with the macros, R12: 848,660), 58.9 mW at the typical corner
 (clock 25.0 mW), IR drop 0.054% on VSS, clock-pin slew 51 ps, 0 DRC markers
 on the main deck, LVS clean.
+
+Rev B on R13 (R13B)
+-------------------
+
+``make revb-layout`` on R13's final database (ECO script of dec72d2) took 8
+spare cells for the zero stop and 23 for the tie option and rerouted 130
+nets with 0 router violations. One rev A net that it reroutes, ``_00374_``,
+broke the antenna rule (205.96 against 200), so one shield round gave it the
+input of ``spare_k39_inv1`` and routed it again: 0 router and 0 antenna
+violations, all 447,698 instances unchanged, 24 tie-option cells. The details
+are in revb.rst.
+
+``make signoff-revb`` with ``--record`` ended ``SIGNOFF PASS zsu_revb: 29
+passed; not applicable: lock, rebuilt, levels, faults, record`` (lock is not
+applicable in the patched copy, and record wrote runs/revb_signoff.csv).
+frozen found 0 changes in ports, clock tree, placement, base layers, pins,
+outline, TopVia1 and TopMetal1, and the goals found no cell added, removed,
+resized or moved.
+
+.. list-table:: Rev B worst slack by mode and corner (ns), setup / hold
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - func
+     - +0.062 / +0.174
+     - +1.478 / +0.112
+     - +2.123 / +0.054
+   * - shift
+     - +2.637 / +0.173
+     - +4.621 / +0.112
+     - +5.753 / +0.054
+
+Through the rev B gates (``make revb-paths``) the worst setup slack is
++0.744 ns for the tie option and +1.766 ns for the zero stop. Mutants on the
+rev B logic: 30 of 30 and 20 of 20 caught. IR drop 0.054%, power 58.7 mW.
+Rev B's hand-off views are in build/zsu_revb/handoff and their checksums in
+the integration notes. ``make check-project`` was not run on rev B.

@@ -42,7 +42,13 @@ from their select. The outline is frozen: a die of 2,370 by 1,580 um
 **Rev B** (the zero stop and the TIE_FAIL bit) is a patch in [eco/](eco)
 on a copy of the RTL and bench, and a metal-only ECO script on rev A's routed
 database (`make revb-layout`), with its base-layer XOR, spare map, path
-timing and sign-off configuration (signoff/zsu_revb.toml). Rev B is **not signed off** on R13 yet. On a copy of R12's database (R12B) the ECO routed with 0 router and 0 antenna violations once its long tie wires ended on spare MUX2 repeaters (114cf89), passed the base-layer XOR, and its sign-off passed every check but electrical (rev A R12's clock fanout) and record (no rev B row yet). On R13 the first ECO left one antenna violation (ratio 206 against 200) on a rev A net that it reroutes, and the ECO now shields such a net with a spare inverter input (runs/revb.rst).
+timing and sign-off configuration (signoff/zsu_revb.toml). Rev B of R13
+(R13B, ECO script of dec72d2 on R13's database) ended
+**SIGNOFF PASS** in `make signoff-revb` with `--record` (29 passed, every
+instance, the clock tree and the base layers as in rev A), and its
+base-layer XOR and path checks pass. It uses 8 spare cells for the zero stop
+and 24 for the tie option, one of them a spare inverter whose input shields
+a rerouted net against the antenna rule (runs/revb.rst).
 
 `zsu` is one flat block with no hardened partition, so sign-off times it
 whole from its own extracted parasitics, and no flat-timing script across
@@ -50,29 +56,34 @@ a hierarchy is needed.
 
 ## Targets and results
 
-| target | limit | rev A (R13) |
-|---|---|---|
-| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.062 ns slow, +1.478 ns typical, +2.123 ns fast. Shift: +2.657 ns slow |
-| Hold | 0 ns | +0.174 ns slow, +0.112 ns typical, +0.054 ns fast, in both modes |
-| Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) |
-| Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) |
-| Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis |
-| Utilization | 53% | 53.2% placed; 56.4% of the core in the final layout (849,195 um2 of cells) |
-| Same-pixel loop slack | at least 1.2 ns | +3.049 ns at the loop registers; projected with one spare gate, +2.146 ns at the tie sites and +1.641 ns at the zero stops |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.474 ns, 0.455 ns at the slow corner |
-| Bank clock lead | 0 to 0.3 ns | 0.152 to 0.217 ns slow, 0.091 to 0.129 ns typical, 0.068 to 0.100 ns fast |
-| Clock-pin slew | 150 ps at the typical corner | 51 ps, no pin over |
-| Slew, capacitance, fanout | Liberty's | no miss |
-| Static IR drop | 3% | 0.054% (0.647 mV on VSS, 0.571 mV on VDD), fed at the 400 strap crossings |
-| DRC, LVS | no marker | no marker (main deck), LVS clean |
-| Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um |
-| TopMetal2 | none drawn | no shape |
-| Power | not limited | 58.9 mW at the typical corner, bench workload |
-| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) |
+| target | limit | rev A (R13) | rev B (R13B) |
+|---|---|---|---|
+| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.062 ns slow, +1.478 ns typical, +2.123 ns fast. Shift: +2.657 ns slow | func: +0.062 ns slow, +1.478 ns typical, +2.123 ns fast. Shift: +2.637 ns slow. Through the new gates: +0.744 ns (tie option), +1.766 ns (zero stop) |
+| Hold | 0 ns | +0.174 ns slow, +0.112 ns typical, +0.054 ns fast, in both modes | +0.174 ns slow, +0.112 ns typical, +0.054 ns fast, in both modes |
+| Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
+| Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
+| Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
+| Utilization | 53% | 53.2% placed; 56.4% of the core in the final layout (849,195 um2 of cells) | no cell added, removed, resized or moved (goals) |
+| Same-pixel loop slack | at least 1.2 ns | +3.049 ns at the loop registers; projected with one spare gate, +2.146 ns at the tie sites and +1.641 ns at the zero stops | spent by the new gates; every path through them keeps positive slack (at most 1.522 ns used by the tie option, 2.445 ns by the zero stop) |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.474 ns, 0.455 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
+| Bank clock lead | 0 to 0.3 ns | 0.152 to 0.217 ns slow, 0.091 to 0.129 ns typical, 0.068 to 0.100 ns fast | rev A's tree |
+| Clock-pin slew | 150 ps at the typical corner | 51 ps, no pin over | 51 ps, no pin over |
+| Slew, capacitance, fanout | Liberty's | no miss | no miss |
+| Static IR drop | 3% | 0.054% (0.647 mV on VSS, 0.571 mV on VDD), fed at the 400 strap crossings | 0.054% (0.647 mV on VSS, 0.559 mV on VDD) |
+| DRC, LVS | no marker | no marker (main deck), LVS clean | no marker (main deck), LVS clean |
+| Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um | rev A's groups; 32 cells used in rev B |
+| Rev B spare gates | 30 per change | | zero stop 8, tie option 24 (23 and one antenna shield) |
+| Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
+| TopMetal2 | none drawn | no shape | not checked on rev B; the ECO routes on Metal2 to Metal5 only |
+| Power | not limited | 58.9 mW at the typical corner, bench workload | 58.7 mW at the typical corner, bench workload |
+| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% (30 of 30) and 100% (20 of 20 control mutants) |
 
 Rev A figures come from `make signoff` on R13's database (runs/signoff.csv
-holds its recorded figures) and from the project checks on it. Rev B has no
-signed-off figures on R13 yet.
+holds its recorded figures) and from the project checks on it. Rev B figures
+come from `make signoff-revb` on R13B, the rev B ECO on R13's database
+(runs/revb_signoff.csv), and from `make revb-xor` and `make revb-paths`. Rev
+B's project checks other than these (`make check-project`) were not run on
+R13B.
 
 ## Tools
 
@@ -116,7 +127,10 @@ reuses a build folder whose inputs have not changed.
   r13_fanout_and_reserve.rst). A rebuild from scratch runs all rounds with
   the committed script in one session and will give a different database.
   No rebuild from an empty build folder was run for R13.
-- `make release` has not been run, so `--release` has no verdict for either revision.
+- Release 1.0 is not declared. `make release`, which rebuilds both
+  revisions from an empty build folder, has not been run. `signoff run
+  signoff/zsu.toml --release` on R13's rev A database ended `SIGNOFF PASS zsu:
+  30 passed`; the run on rev B had not finished at this commit.
 - The ECO's wire check counts no changed net after a pin swap or a resize
   in place. The incremental router rerouted those nets in R13 (LVS and the
   routing check pass), but the ECO leaves pin swaps out of its first
