@@ -227,3 +227,13 @@ Through the rev B gates (``make revb-paths``) the worst setup slack is
 rev B logic: 30 of 30 and 20 of 20 caught. IR drop 0.054%, power 58.7 mW.
 Rev B's hand-off views are in build/zsu_revb/handoff and their checksums in
 the integration notes. ``make check-project`` was not run on rev B.
+
+Release runs
+------------
+
+``signoff run --release`` was run on both databases of R13 after their
+recorded sign-offs, each with its own output folder. Rev A ended ``SIGNOFF
+PASS zsu: 30 passed; not applicable: frozen, rebuilt, levels, faults``, and
+rev B, from the patched copy, ``SIGNOFF PASS zsu_revb: 30 passed; not
+applicable: lock, rebuilt, levels, faults``. ``make release``, which rebuilds
+both revisions from an empty build folder first, was not run.

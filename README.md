@@ -130,7 +130,9 @@ reuses a build folder whose inputs have not changed.
 - Release 1.0 is not declared. `make release`, which rebuilds both
   revisions from an empty build folder, has not been run. `signoff run
   signoff/zsu.toml --release` on R13's rev A database ended `SIGNOFF PASS zsu:
-  30 passed`; the run on rev B had not finished at this commit.
+  30 passed`, and `signoff run signoff/zsu_revb.toml --release` on R13B (from
+  the patched copy) ended `SIGNOFF PASS zsu_revb: 30 passed` (lock is not
+  applicable in the copy).
 - The ECO's wire check counts no changed net after a pin swap or a resize
   in place. The incremental router rerouted those nets in R13 (LVS and the
   routing check pass), but the ECO leaves pin swaps out of its first
