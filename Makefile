@@ -16,7 +16,7 @@ include scripts/signoff/signoff.mk
 include eco/revb.mk
 include eco/revb_layout.mk
 
-.PHONY: help ci check-function check-early signoff release lock
+.PHONY: help ci check-function check-early signoff release release-revb lock
 
 help:
 	@echo "make ci          tests run on every landing (function checks, flow to global placement, early sign-off)"
@@ -51,13 +51,42 @@ signoff: final
 	exit $$status
 
 # Rebuild both revisions, sign them off with --record and --release, and write every hand-off view
-# The rev A run with --record is make signoff's own.
-release: SIGNOFF_FLAGS = --record
-release: signoff
+# Once rev A's final database stands, its sign-off, its release run and rev B run side by side, each with a
+# log of its own in build/release.
+RELEASE_LOGS := build/release
+
+release: final
+	@mkdir -p $(RELEASE_LOGS)
+	@echo "release: rev A sign-off, rev A release run and rev B side by side, logs in $(RELEASE_LOGS)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out build/signoff/zsu_release || status=1; \
-	$(MAKE) --no-print-directory revb-layout revb-xor revb-paths revb-spare-map handoff-revb || status=1; \
-	$(MAKE) --no-print-directory signoff-revb SIGNOFF_FLAGS=--record || status=1; \
-	(cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j $(NUM_CORES) --release \
-	    --out $(CURDIR)/build/signoff/zsu_revb_release) || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record NUM_CORES=6 > $(RELEASE_LOGS)/reva.log 2>&1 & \
+	reva=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/zsu_release \
+	    > $(RELEASE_LOGS)/reva_release.log 2>&1 & \
+	reva_release=$$!; \
+	$(MAKE) --no-print-directory release-revb > $(RELEASE_LOGS)/revb.log 2>&1 & \
+	revb=$$!; \
+	wait $$reva || { echo "release: rev A sign-off, checks or views FAIL"; status=1; }; \
+	wait $$reva_release || { echo "release: rev A release run FAIL"; status=1; }; \
+	wait $$revb || { echo "release: rev B FAIL"; status=1; }; \
+	grep -h -E "^(SIGNOFF |check-project|check-project-revb|handoff: [0-9]+ views|base_xor: |revb_paths: |release: )" \
+	    $(RELEASE_LOGS)/reva.log $(RELEASE_LOGS)/reva_release.log $(RELEASE_LOGS)/revb.log; \
+	if [ $$status -eq 0 ]; then echo "release: PASS"; else echo "release: FAIL"; fi; \
+	exit $$status
+
+# Rev B's layout, checks and views, then its sign-off with --record and its release run side by side
+release-revb: $(REVB_FINAL) revb-synth
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-revb SIGNOFF_FLAGS=--record NUM_CORES=6 \
+	    > $(RELEASE_LOGS)/revb_signoff.log 2>&1 & \
+	record=$$!; \
+	(cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j 4 --release \
+	    --out $(CURDIR)/build/signoff/zsu_revb_release) > $(RELEASE_LOGS)/revb_release.log 2>&1 & \
+	release=$$!; \
+	for target in revb-xor revb-paths revb-spare-map handoff-revb check-project-revb; do \
+	    $(MAKE) --no-print-directory $$target || { echo "release: $$target FAIL"; status=1; }; \
+	done; \
+	wait $$record || { echo "release: rev B sign-off FAIL"; status=1; }; \
+	wait $$release || { echo "release: rev B release run FAIL"; status=1; }; \
+	grep -h "^SIGNOFF " $(RELEASE_LOGS)/revb_signoff.log $(RELEASE_LOGS)/revb_release.log; \
 	exit $$status

@@ -14,7 +14,7 @@ REVB_OPENROAD = openroad -no_init -no_splash -exit -threads $(REVB_THREADS)
 REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(abspath $(REVB_FLOW_WORK)) FLOW_VARIANT=revb NUM_CORES=$(REVB_THREADS) LANES=$(LANES)
 
-.PHONY: revb-layout revb-xor revb-xor-selftest revb-spare-map revb-paths revb-paths-selftest
+.PHONY: revb-layout revb-xor revb-xor-selftest revb-spare-map revb-paths revb-paths-selftest check-project-revb
 
 # Database, GDS, parasitics and netlist
 revb-layout: $(REVB_FINAL)
@@ -81,10 +81,25 @@ handoff-revb: $(REVB_FINAL)
 
 # Sign off rev B from the patched copy, whose paths reach the build folder as ../..
 # Rev B's record lives in runs/revb_signoff.csv, which the copy holds as its runs/signoff.csv. A run with
-# --record writes it back.
+# --record writes it back. The copy already holds that record, so its stamp is renewed rather than the copy
+# patched again under a release run that may be reading it.
 signoff-revb: $(REVB_FINAL) revb-synth
 	@status=0; \
 	(cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
 	    --out $(CURDIR)/build/signoff/zsu_revb) || status=1; \
-	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then cp $(REVB_TREE)/runs/signoff.csv runs/revb_signoff.csv; fi; \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
+	    cp $(REVB_TREE)/runs/signoff.csv runs/revb_signoff.csv && touch $(REVB_TREE)/.patched; \
+	fi; \
 	exit $$status
+
+# Project checks on the rev B layout
+# The loop-slack check projects rev A's reserve, which revb-paths measures on rev B's real paths instead.
+# The placed-floorplan check reads the placed database, which rev B shares with rev A.
+REVB_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-topmetal check-scan-shift \
+    review-checks
+
+check-project-revb: $(REVB_FINAL) revb-tree
+	$(MAKE) --no-print-directory -f scripts/signoff/signoff.mk check-project PROJECT_CHECKS="$(REVB_CHECKS)" \
+	    CHECKS_WORK=build/checks_revb FOUR_STATE_ROOT=$(REVB_TREE) FINAL_ODB=$(REVB_FINAL) \
+	    FINAL_GDS=$(REVB_OUT)/final.gds FINAL_SPEF=$(REVB_OUT)/final.spef_ SCAN_NETLIST=$(REVB_OUT)/scan.v \
+	    SPARE_MAP=$(REVB_OUT)/spare_cells.csv REVIEW_PARTS=sram_hold

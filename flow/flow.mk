@@ -32,12 +32,13 @@ FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Stamp each stage's committed inputs by content
 # A fresh checkout gives every file a new date, so each stage depends on a stamp that is rewritten only
 # when the content of its inputs changes. A stage then reruns after a real change and not after a checkout.
+# The new sums go to a file of the shell's own, since the release runs several makes side by side.
 FLOW_STAMP = $(FLOW_OUT)/$(1).inputs
 
 $(FLOW_OUT)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+	@new=$@.$$$$; sha256sum $(INPUTS_$*) > $$new || exit 1; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of $* changed"; fi
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)

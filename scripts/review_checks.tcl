@@ -9,15 +9,24 @@ set reach 100.0
 set min_hold [expr {max(0.0, [check::env_or ZSU_MIN_HOLD 0.0])}]
 
 # Run one session per corner and mode for the SRAM hold, and one for the tie bit's spares
+# Rev B has used those spares, so its layout is checked with ZSU_REVIEW_PARTS=sram_hold.
 set part [check::env_or ZSU_REVIEW ""]
 if {$part eq ""} {
+    set parts [check::env_or ZSU_REVIEW_PARTS "sram_hold tie_spares"]
     set sessions {}
-    foreach mode {func shift} {
-        foreach corner {slow fast} {
-            lappend sessions [list ZSU_REVIEW sram_hold ZSU_MODE $mode ZSU_CORNER $corner]
+    if {"sram_hold" in $parts} {
+        foreach mode {func shift} {
+            foreach corner {slow fast} {
+                lappend sessions [list ZSU_REVIEW sram_hold ZSU_MODE $mode ZSU_CORNER $corner]
+            }
         }
     }
-    lappend sessions [list ZSU_REVIEW tie_spares]
+    if {"tie_spares" in $parts} {
+        lappend sessions [list ZSU_REVIEW tie_spares]
+    }
+    if {![llength $sessions]} {
+        check::fail "no known part in '$parts'"
+    }
     check::each_session [info script] $sessions
 }
 

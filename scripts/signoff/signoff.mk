@@ -14,6 +14,8 @@ FINAL_GDS ?= build/zsu/final.gds
 FINAL_SPEF ?= build/zsu/final.spef_
 SCAN_NETLIST ?= build/zsu/scan.v
 SPARE_MAP ?= build/zsu/spare_cells.csv
+FOUR_STATE_ROOT ?= .
+REVIEW_PARTS ?= sram_hold tie_spares
 
 # The clock checks read the final layout, or CTS_ODB with estimated wires when CLOCK_ODB=$(CTS_ODB)
 CLOCK_ODB ?= $(FINAL_ODB)
@@ -37,7 +39,7 @@ check-project:
 
 # Control outputs known after reset, in Icarus
 check-four-state:
-	$(CHECKS)/four_state.sh . $(CHECKS_WORK)/four_state
+	$(CHECKS)/four_state.sh $(FOUR_STATE_ROOT) $(CHECKS_WORK)/four_state
 
 # Insertion delay, skew and bank lead of core_clk at each corner
 check-clock-tree:
@@ -63,7 +65,8 @@ check-loop-slack:
 # SRAM input hold at both corners, and the spares for the rev B tie bit
 review-checks:
 	@mkdir -p $(CHECKS_WORK)
-	{ ZSU_ODB=$(FINAL_ODB) ZSU_SPEF_STEM=$(FINAL_SPEF) $(CHECKS_OPENROAD) scripts/review_checks.tcl 2>&1; \
+	{ ZSU_ODB=$(FINAL_ODB) ZSU_SPEF_STEM=$(FINAL_SPEF) ZSU_REVIEW_PARTS="$(REVIEW_PARTS)" \
+	    $(CHECKS_OPENROAD) scripts/review_checks.tcl 2>&1; \
 	    echo $$? > $(CHECKS_WORK)/review_checks.status; } | tee $(CHECKS_WORK)/review_checks.txt
 	@test "$$(cat $(CHECKS_WORK)/review_checks.status)" -eq 0
 
