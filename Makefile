@@ -76,6 +76,7 @@ release: final
 
 # Rev B's layout, checks and views, then its sign-off with --record and its release run side by side
 release-revb: $(REVB_FINAL) revb-synth
+	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-revb SIGNOFF_FLAGS=--record NUM_CORES=6 \
 	    > $(RELEASE_LOGS)/revb_signoff.log 2>&1 & \

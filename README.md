@@ -74,16 +74,20 @@ a hierarchy is needed.
 | Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um | rev A's groups; 32 cells used in rev B |
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 24 (23 and one antenna shield) |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
-| TopMetal2 | none drawn | no shape | not checked on rev B; the ECO routes on Metal2 to Metal5 only |
+| TopMetal2 | none drawn | no shape | no shape |
 | Power | not limited | 58.9 mW at the typical corner, bench workload | 58.7 mW at the typical corner, bench workload |
 | Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% (30 of 30) and 100% (20 of 20 control mutants) |
 
 Rev A figures come from `make signoff` on R13's database (runs/signoff.csv
 holds its recorded figures) and from the project checks on it. Rev B figures
 come from `make signoff-revb` on R13B, the rev B ECO on R13's database
-(runs/revb_signoff.csv), and from `make revb-xor` and `make revb-paths`. Rev
-B's project checks other than these (`make check-project`) were not run on
-R13B.
+(runs/revb_signoff.csv), from `make revb-xor` and `make revb-paths`, and
+from `make check-project-revb`, which passed on R13B. That target runs the
+project checks on rev B's layout and patched RTL: four-state outputs, the
+clock tree, clock slew, spares, TopMetal2, scan shift and the SRAM input
+hold. It leaves out the loop-slack check, whose projected reserve
+`revb-paths` measures on rev B's real paths, and the placed-floorplan check,
+whose database rev B shares with rev A.
 
 ## Tools
 
@@ -110,8 +114,8 @@ is signed off. The protocol models need the Debian package `rumur`.
 | `make revb-layout` | the rev B metal-only ECO on rev A's routed database, its GDS and parasitics |
 | `make revb-xor`, `revb-paths`, `revb-spare-map` | the base-layer XOR against rev A, timing through the new gates, the spare-cell map |
 | `make handoff-revb`, `signoff-revb` | rev B's hand-off views and its sign-off from the patched copy |
-| `make release` | both revisions rebuilt and signed off (rev A with `--record`), `--release` on both, the XOR and every view |
-| `make check-project` | the project's own checks that `signoff` does not make |
+| `make release` | both revisions rebuilt and signed off with `--record`, `--release` on both, the project checks of both, the XOR and every view |
+| `make check-project`, `check-project-revb` | the project's own checks that `signoff` does not make, on rev A and on rev B |
 | `make check-scripts-selftest` | each project check run on a damaged input, where it must fail |
 | `make area-by-kind` | cell area by kind after placement, clock tree and routing |
 | `make model` | the Murphi models (outside CI) |
