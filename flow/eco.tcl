@@ -137,6 +137,56 @@ proc zsu_eco_pins {net} {
     return [lsort $pins]
 }
 
+# Run a repair, and keep out of the next try each net that stops it
+# The incremental router's routes, loaded from the guides of the routed database, miss pins on some nets,
+# and a repair that builds a buffer tree on one of them stops with RSZ-0074 (release run R14 on net11573,
+# R13 round 5 on _18654_), mostly where a resize has moved a pin. The net and every cell on it are set
+# dont_touch for the rest of the round, and the repair runs again, at most ten times. Cells that were
+# dont_touch already stay so. The buffer removal ignores dont_touch there, so the setup repairs leave it out.
+set ::zsu_eco_held {}
+proc zsu_eco_repair {args} {
+    set command [lindex $args 0]
+    for {set try 1} {$try <= 10} {incr try} {
+        utl::teeStringBegin
+        set failed [catch {{*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {RSZ-0074\] .* for pin '([^']+)' and net '([^']+)'} $output -> pin name]} {
+            error "$command stopped: $message"
+        }
+        set net [get_nets -quiet $name]
+        if {$net eq "" || [dict exists $::zsu_eco_held $name]} {
+            error "$command stopped again on $name at $pin: $message"
+        }
+        set cells {}
+        foreach cell [get_cells -of_objects [get_pins -of_objects $net]] {
+            if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                lappend cells $cell
+            }
+        }
+        set_dont_touch $net
+        if {[llength $cells]} {
+            set_dont_touch $cells
+        }
+        dict set ::zsu_eco_held $name [lmap cell $cells {get_full_name $cell}]
+        zsu_eco_log "$command stopped on net $name (RSZ-0074), held with [llength $cells] cells and run again"
+    }
+    error "$command stopped ten times on RSZ-0074"
+}
+
+# Release the nets and cells held in a round
+proc zsu_eco_release {} {
+    dict for {name cells} $::zsu_eco_held {
+        unset_dont_touch [get_nets $name]
+        foreach cell $cells {
+            unset_dont_touch [get_cells $cell]
+        }
+    }
+    set ::zsu_eco_held {}
+}
+
 # Route with the flow's detailed route arguments
 set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
@@ -177,44 +227,43 @@ while {$failing && $round < $last_round} {
         }
     }
 
-    # Repair setup on the extracted wires first
-    # The repairs below time their new nets on placement estimates, and in R13 round 4 they took a path
-    # at -0.010 ns (extracted) for +0.081 ns and left it. Here the slack is still the extraction's.
-    set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set_case_analysis 0 $controls
-    # Pin swaps are left out, because the wire check below sees no pin change from them and would keep
-    # the old wires.
-    if {[sta::worst_slack -max -corner slow] < 0} {
-        repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_pin_swap -verbose
-    }
-    unset_case_analysis $controls
-
     # Add diodes where the routed wires break antenna rules
     # A 30% ratio margin leaves room for the new detailed routes, which differ from the global ones.
+    set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     if {[check_antennas]} {
         repair_antennas -ratio_margin 30
     }
 
-    # Repair slew and capacitance, setup in func mode, then hold with the test controls free
-    # Cells may be resized beyond their footprint. The legalization below moves only the new and resized
-    # cells, and their nets are routed again.
+    # Repair slew and capacitance ahead of any resize
+    # A resized cell can move its pins out of the global route cells of their nets, and repair_design,
+    # which builds a tree on every net, then stops with RSZ-0074 (R13 round 5, and the release run R14
+    # after the setup repair). It is skipped in a round that starts with no slew or capacitance miss.
     # The rev B hook drivers are released from dont_touch for it, as before detailed routing (RSZ-3006).
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
-            $inst setDoNotTouch 0
-            lappend kept $inst
+    if {$rule_misses} {
+        set kept {}
+        foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
+                $inst setDoNotTouch 0
+                lappend kept $inst
+            }
+        }
+        zsu_eco_repair repair_design -max_wire_length 1000 -slew_margin 10 -cap_margin 10 -verbose
+        foreach inst $kept {
+            $inst setDoNotTouch 1
         }
     }
-    # Skip it in a round that starts with no slew or capacitance miss
-    # After the setup repair above changed a net's pins, repair_design stopped on its global route with
-    # RSZ-0074 (R13 round 5).
-    if {$rule_misses} {
-        repair_design -max_wire_length 1000 -slew_margin 10 -cap_margin 10 -verbose
+
+    # Repair setup, on the extracted wires where repair_design did not run
+    # The repairs below time their new nets on placement estimates, and in R13 round 4 they took a path
+    # at -0.010 ns (extracted) for +0.081 ns and left it.
+    # Pin swaps are left out, because the wire check below sees no pin change from them and would keep
+    # the old wires.
+    set_case_analysis 0 $controls
+    if {[sta::worst_slack -max -corner slow] < 0} {
+        zsu_eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_pin_swap \
+            -skip_buffer_removal -verbose
     }
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
+    unset_case_analysis $controls
 
     # Buffer the drivers that are still over a slew or capacitance limit
     # On a routed net repair_design only resizes (RSZ-0075), and in run R10 it left 22 slew and 8
@@ -235,6 +284,10 @@ while {$failing && $round < $last_round} {
     set dbu [$block getDbUnitsPerMicron]
     set driven 0
     foreach name [dict keys $rule_nets] {
+        if {[dict exists $::zsu_eco_held $name]} {
+            puts "eco: $name is held after RSZ-0074, left as it is"
+            continue
+        }
         set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
         if {[llength $drivers] != 1} {
             puts "eco: $name has [llength $drivers] drivers, left as it is"
@@ -254,10 +307,11 @@ while {$failing && $round < $last_round} {
     zsu_eco_log "round $round: $driven nets over a slew or capacitance limit buffered at their driver"
     set_case_analysis 0 $controls
     if {[sta::worst_slack -max] < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -max_passes 200 -verbose
+        zsu_eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_buffer_removal -verbose
     }
     unset_case_analysis $controls
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    zsu_eco_repair repair_timing -hold -hold_margin $hold_margin -verbose
+    zsu_eco_release
     set_case_analysis 0 $controls
     puts [format "eco: round %d repaired, estimated setup %.3f ns, hold %.3f ns (fast)" $round \
         [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
