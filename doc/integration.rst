@@ -538,7 +538,11 @@ database. The checksum table holds the views of both revisions of R13.
      - Verilog netlist with scan chains and spare cells
    * - SPEF
      - ``zsu_slow.spef``, ``zsu_typ.spef``, ``zsu_fast.spef``
-     - extracted parasitics at each corner
+     - parasitics from the kit's one, nominal rule set, so the three files
+       hold the same values. Sign-off scales their capacitance by 1.12 at
+       the slow corner and 0.88 at the fast one, and you should do the same.
+       The Liberty models were written from these nominal files, so the
+       slow model is optimistic by that scaling.
    * - SDC
      - ``zsu_func.sdc``, ``zsu_shift.sdc``
      - constraints of the functional and the scan shift mode

@@ -164,6 +164,17 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - see r13_fanout_and_reserve.rst
+   * - R14
+     - 3d42331, then de3c111 from the ECO on
+     - ``make release`` from an empty build folder: synthesis to GDS,
+       three-round ECO, both sign-offs; rev B fails setup
+     - 1,500 um
+     - +0.113 after the ECO (sign-off, rev A); -0.045 in rev B
+     - 0.00 (rev A)
+     - +0.053 (fast)
+     - 0
+     - router 0
+     - 850,796
 
 Records:
 
@@ -196,9 +207,12 @@ Records:
 * ``r13_fanout_and_reserve.rst`` (R13): the clock fanout split, the flow's
   target on the rev B borrows, the ECO rounds and the sign-off of both
   revisions.
+* ``r14_release.rst`` (R14): the release run from an empty build folder, the
+  ECO's stop on RSZ-0074 and its fix, rev A's sign-off and rev B's setup
+  miss, with the two faults that it showed in the project's path checks.
 
 ``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
-of R13, written by ``make final`` as build/zsu/final.png and reduced for this
+of R14, written by ``make final`` as build/zsu/final.png and reduced for this
 folder with ImageMagick (``convert final.png -resize 600x -colors 64
 routed.png``). ``clock_tree.png`` is the clock tree of R13 after the clock
 tree stage, written by ``make clock-image`` and reduced the same way.

@@ -8,7 +8,7 @@ pixels at a time, and the unit returns the updated counts to the hub and a
 per-sample shadow mask to the shading block. It is one flat block, `zsu`, in
 IHP SG13G2 at 133.3 MHz with twelve two-port SRAMs (two lanes of six).
 
-![Routed layout (run R13)](runs/routed.png)
+![Routed layout (run R14)](runs/routed.png)
 
 The specification is in [doc/](doc): the interface (ports, formats,
 registers, resets, revision B), the design plan with floorplan and clocking,
@@ -16,22 +16,25 @@ the review table, the protocol models and the integration notes.
 
 ## Status
 
-Rev A of run R13 (flow of commit 6fa4e2b) ended **SIGNOFF PASS** in
-`make signoff` (`signoff run signoff/zsu.toml --record`, both modes, every
-check), and every project check passed on it (`make check-project`).
-signoff/pending is empty. R13 reran the flow from the clock tree with a
-fanout split below the cloned clock gates and a flow-only target on the rev B
-borrows, then took five rounds of routed ECO (runs/r13_fanout_and_reserve.rst).
+**Release 1.0 is not declared.** The release run R14 (`make release` on a
+clean clone with an empty build folder, commit de3c111) signed off rev A, and
+rev B missed setup by 0.045 ns on two endpoints (runs/r14_release.rst).
 
-- Closed in R13: setup and hold in both modes at all three corners (worst
-  setup +0.062 ns at the slow corner, worst hold +0.054 ns at the
-  fast one), slew, capacitance and fanout, DRC and LVS, the clock tree
-  (skew 0.455 ns at the slow corner, against 0.563 ns in R12), IR drop,
-  equivalence, crossings, antennas, routing, the bench on RTL and netlists,
-  and the rev B loop reserve (zero stops 1.641 ns, tie sites 2.146 ns, both
-  projected with the spare gate, against 1.2 ns).
-- The R12 misses are gone: no clock buffer drives more than 8 loads, and no
-  rev B site is short of its reserve.
+- Rev A of R14 ended **SIGNOFF PASS** with `--record` (29 passed) and with
+  `--release` (30 passed), and `make check-project` passed. Worst setup is
+  +0.113 ns at the slow corner and worst hold +0.053 ns at the fast one.
+- Rev B of R14 (R14B) ended **SIGNOFF FAIL** on the slack check alone
+  (-0.045 ns at the slow corner, through the tie-option gate of lane 0,
+  sample 2). Its XOR, path check, project checks, frozen layout and goals
+  passed. signoff/pending lists the miss.
+- The first try of R14 (3d42331) stopped in the routed ECO on RSZ-0074.
+  The ECO was fixed (de3c111) and `make release` was run again in the same
+  build folder, so the stages ahead of the ECO came from the first try by
+  their stamps. No single run from an empty folder has reached the end.
+- R13 and R13B, whose ECO was resumed by hand, are the last databases on
+  which both revisions ended SIGNOFF PASS (rev A setup +0.062 ns, rev B
+  +0.062 ns). The committed flow does not rebuild them. The hand-off
+  checksums in doc/integration.rst are theirs.
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
@@ -42,13 +45,8 @@ from their select. The outline is frozen: a die of 2,370 by 1,580 um
 **Rev B** (the zero stop and the TIE_FAIL bit) is a patch in [eco/](eco)
 on a copy of the RTL and bench, and a metal-only ECO script on rev A's routed
 database (`make revb-layout`), with its base-layer XOR, spare map, path
-timing and sign-off configuration (signoff/zsu_revb.toml). Rev B of R13
-(R13B, ECO script of dec72d2 on R13's database) ended
-**SIGNOFF PASS** in `make signoff-revb` with `--record` (29 passed, every
-instance, the clock tree and the base layers as in rev A), and its
-base-layer XOR and path checks pass. It uses 8 spare cells for the zero stop
-and 24 for the tie option, one of them a spare inverter whose input shields
-a rerouted net against the antenna rule (runs/revb.rst).
+timing and sign-off configuration (signoff/zsu_revb.toml). On R14 it uses 8
+spare cells for the zero stop and 23 for the tie option.
 
 `zsu` is one flat block with no hardened partition, so sign-off times it
 whole from its own extracted parasitics, and no flat-timing script across
@@ -56,38 +54,39 @@ a hierarchy is needed.
 
 ## Targets and results
 
-| target | limit | rev A (R13) | rev B (R13B) |
+| target | limit | rev A (R14) | rev B (R14B) |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.062 ns slow, +1.478 ns typical, +2.123 ns fast. Shift: +2.657 ns slow | func: +0.062 ns slow, +1.478 ns typical, +2.123 ns fast. Shift: +2.637 ns slow. Through the new gates: +0.744 ns (tie option), +1.766 ns (zero stop) |
-| Hold | 0 ns | +0.174 ns slow, +0.112 ns typical, +0.054 ns fast, in both modes | +0.174 ns slow, +0.112 ns typical, +0.054 ns fast, in both modes |
+| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.113 ns slow, +1.557 ns typical, +2.170 ns fast. Shift: +2.318 ns slow | **missed**: func -0.045 ns slow on 2 endpoints, +1.557 ns typical, +2.170 ns fast. Shift: +2.318 ns slow |
+| Hold | 0 ns | +0.138 ns slow, +0.131 ns typical, +0.053 ns fast, in both modes | +0.135 ns slow, +0.129 ns typical, +0.052 ns fast |
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
 | Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
-| Utilization | 53% | 53.2% placed; 56.4% of the core in the final layout (849,195 um2 of cells) | no cell added, removed, resized or moved (goals) |
-| Same-pixel loop slack | at least 1.2 ns | +3.049 ns at the loop registers; projected with one spare gate, +2.146 ns at the tie sites and +1.641 ns at the zero stops | spent by the new gates; every path through them keeps positive slack (at most 1.522 ns used by the tie option, 2.445 ns by the zero stop) |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.474 ns, 0.455 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
-| Bank clock lead | 0 to 0.3 ns | 0.152 to 0.217 ns slow, 0.091 to 0.129 ns typical, 0.068 to 0.100 ns fast | rev A's tree |
-| Clock-pin slew | 150 ps at the typical corner | 51 ps, no pin over | 51 ps, no pin over |
+| Utilization | 53% | 56.4% of the core in the final layout (850,796 um2 of cells) | no cell added, removed, resized or moved (goals) |
+| Same-pixel loop slack | at least 1.2 ns | +3.191 ns at the loop registers. The tie-site (+2.391 ns) and zero-stop (+1.845 ns) projections are optimistic (see below) | the tie option takes the lane 0 path to -0.045 ns; the project's path check read +0.474 ns there |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.439 ns, 0.473 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
+| Bank clock lead | 0 to 0.3 ns | 0.162 to 0.264 ns slow, 0.098 to 0.157 ns typical, 0.071 to 0.108 ns fast | rev A's tree |
+| Clock-pin slew | 150 ps at the typical corner | 83 ps | 83 ps |
 | Slew, capacitance, fanout | Liberty's | no miss | no miss |
-| Static IR drop | 3% | 0.054% (0.647 mV on VSS, 0.571 mV on VDD), fed at the 400 strap crossings | 0.054% (0.647 mV on VSS, 0.559 mV on VDD) |
+| Static IR drop | 3% | 0.046% (0.557 mV on VDD, 0.524 mV on VSS), fed at the 400 strap crossings | 0.046% |
 | DRC, LVS | no marker | no marker (main deck), LVS clean | no marker (main deck), LVS clean |
-| Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um | rev A's groups; 32 cells used in rev B |
-| Rev B spare gates | 30 per change | | zero stop 8, tie option 24 (23 and one antenna shield) |
+| Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um | rev A's groups; 31 cells used in rev B |
+| Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
 | TopMetal2 | none drawn | no shape | no shape |
-| Power | not limited | 58.9 mW at the typical corner, bench workload | 58.7 mW at the typical corner, bench workload |
-| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% (30 of 30) and 100% (20 of 20 control mutants) |
+| Power | not limited | 59.3 mW at the typical corner, bench workload | 59.1 mW |
+| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
-Rev A figures come from `make signoff` on R13's database (runs/signoff.csv
-holds its recorded figures) and from the project checks on it. Rev B figures
-come from `make signoff-revb` on R13B, the rev B ECO on R13's database
-(runs/revb_signoff.csv), from `make revb-xor` and `make revb-paths`, and
-from `make check-project-revb`, which passed on R13B. That target runs the
-project checks on rev B's layout and patched RTL: four-state outputs, the
-clock tree, clock slew, spares, TopMetal2, scan shift and the SRAM input
-hold. It leaves out the loop-slack check, whose projected reserve
-`revb-paths` measures on rev B's real paths, and the placed-floorplan check,
-whose database rev B shares with rev A.
+Rev A figures come from `make signoff` on R14's database (runs/signoff.csv
+holds its recorded figures) and from the project checks on it. Rev B
+figures come from `make signoff-revb` on R14B (runs/revb_signoff.csv, written
+by that failing run), `make revb-xor`, `make revb-paths` and
+`make check-project-revb`. All of them were run by `make release` at
+de3c111. `make check-project-revb` runs the project checks on rev B's
+layout and patched RTL: four-state outputs, the clock tree, clock slew,
+spares, TopMetal2, scan shift and the SRAM input hold. It leaves out the
+loop-slack check, whose projected reserve `revb-paths` measures on rev B's
+real paths, and the placed-floorplan check, whose database rev B shares with
+rev A.
 
 ## Tools
 
@@ -126,17 +125,33 @@ reuses a build folder whose inputs have not changed.
 
 ## Known weaknesses and open items
 
+- Rev B of R14 misses setup by 0.045 ns at the slow corner (two endpoints
+  of `gen_lane[0].u_lane.decrement_5[2]`), through the tie-option AO21 and
+  a rev A `o21ai_1` that drives 125 fF. No fix has been tried. A rev A
+  repair that leaves more slack on the tie paths, or a rev B repeater from
+  the spare groups on that wire, are the candidates.
+- The project's loop and rev B path checks (`check-loop-slack`,
+  `make revb-paths`) are optimistic. They read build/zsu/final.spef_slow,
+  which `flow/final.tcl` extracts with the kit's nominal rules, while
+  sign-off scales capacitance by 1.12 at the slow corner. On R14B the path
+  check read +0.474 ns where sign-off read -0.045 ns. The loop check also
+  projects a tie site's reserve from the register's required time, so the
+  logic between the tie-site net and the register (about 2 ns on that path)
+  counts as reserve. Neither check has been corrected, so their PASS does
+  not show that the 1.2 ns reserve is met.
+- The hand-off SPEF files and the Liberty models written from them carry
+  the nominal parasitics at all three corners (doc/integration.rst).
+- The routed ECO holds, for the rest of a round, every net on which a
+  repair stops with RSZ-0074 (a global route that misses a pin after a
+  resize), and its setup repairs run without buffer removal, which ignores
+  dont_touch. No net was held in R14's second try. repair_design runs ahead of the setup
+  repair for the same reason.
+- R14's first try stopped in the ECO, and the second try reused the first
+  try's stages up to detailed routing. `make release` has not run in one
+  piece from an empty build folder to the end.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
-  r13_fanout_and_reserve.rst). A rebuild from scratch runs all rounds with
-  the committed script in one session and will give a different database.
-  No rebuild from an empty build folder was run for R13.
-- Release 1.0 is not declared. `make release`, which rebuilds both
-  revisions from an empty build folder, has not been run. `signoff run
-  signoff/zsu.toml --release` on R13's rev A database ended `SIGNOFF PASS zsu:
-  30 passed`, and `signoff run signoff/zsu_revb.toml --release` on R13B (from
-  the patched copy) ended `SIGNOFF PASS zsu_revb: 30 passed` (lock is not
-  applicable in the copy).
+  r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
 - The ECO's wire check counts no changed net after a pin swap or a resize
   in place. The incremental router rerouted those nets in R13 (LVS and the
   routing check pass), but the ECO leaves pin swaps out of its first
