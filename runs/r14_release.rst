@@ -18,7 +18,7 @@ First try (3d42331)
      - figure
    * - synthesis
      - 1 min
-     - same netlist size as R13
+     - 38,047 cells, as in R13
    * - floorplan, placement
      - 5 min
      - placed setup +0.23 ns (R10's placement: +0.30 ns), estimated
