@@ -14,10 +14,17 @@ proc say {message} {
     flush stdout
 }
 
+# Read rev A with its slow-corner views and parasitics
+# The tie sites are timed on rev A before any change, to find the rev A stages that need a spare buffer.
+source [file join $flow .. scripts signoff common.tcl]
+set check::name revb
+check::read_corner slow
 read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 say "read $input"
+check::read_parasitics $::env(ZSU_REVB_SPEF) 1
+check::read_constraints func [file join $flow .. constraints zsu.sdc]
 
 # Index instances and nets by their plain names
 proc plain {name} {
@@ -282,6 +289,80 @@ if {[llength $zero_hooks] == 0 || [llength $zero_hooks] != [llength $equal_hooks
     error "found [llength $zero_hooks] revb_count_zero and [llength $equal_hooks] revb_depth_equal nets"
 }
 
+# Time the tie sites on rev A
+# Rev B's AO21 takes over the greater-than net, so a site keeps the required time on that net less the
+# later of the equality and greater-than arrivals. The AO21 takes about 0.3 ns at the slow corner. Below
+# 0.8 ns, the slowest stage on the worst path after the site, where a size-1 rev A gate drives a long
+# wire, gets a spare OR2 beside its driver to drive that wire.
+set buffer_below 0.8
+set slow_stage 0.6
+proc arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+proc required {pin} {
+    set required 1e30
+    foreach edge {rise fall} {
+        set slack [get_property $pin slack_max_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            set required [expr {min($required, $slack + [get_property $pin arrival_max_$edge])}]
+        }
+    }
+    if {$required > 1e6} {
+        error "[get_full_name $pin] is not timed"
+    }
+    return $required
+}
+proc sta_driver {name} {
+    set iterm [driver [find_net $name]]
+    if {$iterm eq ""} {
+        error "net $name has no driver"
+    }
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set slow_nets {}
+foreach hook $equal_hooks {
+    lassign $hook name scope sample
+    set equal [sta_driver $name]
+    set greater [sta_driver "${scope}greater_4\[$sample\]"]
+    set required [required $greater]
+    set reserve [expr {$required - max([arrival $equal], [arrival $greater])}]
+    if {$reserve >= $buffer_below} {
+        say [format "tie site %s: reserve %.3f ns on rev A" $name $reserve]
+        continue
+    }
+    set path [lindex [find_timing_paths -through $greater -path_delay max -group_path_count 1] 0]
+    set after 0
+    set previous ""
+    set slowest ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set time [get_property $point arrival]
+        if {$after && [get_property $pin direction] eq "output" && $previous ne ""} {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set delay [expr {$time - $previous}]
+            if {[regexp {_1$} [[$inst getMaster] getName]] && ![is_buffer $inst] && ![is_flop $inst]
+                    && $delay >= $slow_stage && ($slowest eq "" || $delay > [lindex $slowest 1])} {
+                set slowest [list $inst $delay [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+            }
+        }
+        if {[get_full_name $pin] eq [get_full_name $greater]} {
+            set after 1
+        }
+        set previous $time
+    }
+    if {$slowest eq ""} {
+        say [format "tie site %s: reserve %.3f ns on rev A, no size-1 stage over %.1f ns after it" \
+            $name $reserve $slow_stage]
+        continue
+    }
+    lassign $slowest inst delay net
+    say [format "tie site %s: reserve %.3f ns on rev A, %s (%s) takes %.3f ns after it" \
+        $name $reserve [plain [$inst getName]] [[$inst getMaster] getName] $delay]
+    if {[lsearch -exact [dict keys $slow_nets] $net] < 0} {
+        dict set slow_nets $net [list $inst $name]
+    }
+}
+
 # Zero stop
 # The decrement select of a sample is the A+5 count-delta register decrement_5[s] of its lane. A MUX2
 # with A1 tied low passes it while the count is not zero (S = revb_count_zero[s]), which is the AND
@@ -326,6 +407,17 @@ foreach hook $equal_hooks {
     attach $gate A1 $equal
     dict lappend tie_sites $scope $gate
     say "tie site: [$gate getName] on $name"
+}
+
+# Buffer the slow rev A stages behind the short tie sites
+set driven 0
+dict for {net entry} $slow_nets {
+    lassign $entry driver site
+    set buffer [take_spare tie_fail sg13g2_or2_1 [center $driver] "drive for $site"]
+    set name revb_drive_[incr driven]
+    intercept $net $buffer A X $name
+    attach $buffer B $net
+    say "drive: [$buffer getName] takes [$net getName] from [plain [$driver getName]] for $site"
 }
 
 # Find ENABLE's register and its write mux

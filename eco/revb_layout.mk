@@ -19,11 +19,13 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 # Database, GDS, parasitics and netlist
 revb-layout: $(REVB_FINAL)
 
-$(REVB_FINAL): $(REVB_BASE) eco/revb.tcl flow/route_setup.tcl flow/final.tcl
+$(REVB_FINAL): $(REVB_BASE) $(REVB_BASE_SPEF) eco/revb.tcl flow/route_setup.tcl flow/final.tcl \
+    scripts/signoff/common.tcl constraints/zsu.sdc
 	@echo "revb: metal-only ECO on $(REVB_BASE)"
 	mkdir -p $(REVB_OUT) $(REVB_RESULTS)
 	rm -f $(REVB_RESULTS)/6_* $@
-	ZSU_REVB_INPUT=$(REVB_BASE) ZSU_REVB_OUTPUT=$(REVB_RESULTS)/6_1_fill.odb ZSU_REVB_REPORTS=$(REVB_OUT) \
+	ZSU_REVB_INPUT=$(REVB_BASE) ZSU_REVB_SPEF=$(REVB_BASE_SPEF) ZSU_REVB_OUTPUT=$(REVB_RESULTS)/6_1_fill.odb \
+	    ZSU_REVB_REPORTS=$(REVB_OUT) \
 	    $(REVB_OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_OUT)/revb.log; test $${PIPESTATUS[0]} -eq 0
 	cp constraints/zsu.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	@echo "revb: final database and GDS"

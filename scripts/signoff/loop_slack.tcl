@@ -115,10 +115,10 @@ proc hook_driver {net} {
     return $drivers
 }
 
-# Find the tie sites and the count-delta registers that they will feed
-# In rev A the tie-site nets load nothing that tie_fail enables, so no path runs through the rev B gate.
-# Their reserve is projected instead: the earliest required time at the A+5 count-delta registers of
-# the same lane and sample (increment_5, decrement_5) minus the arrival at the tie-site net.
+# Find the tie sites and the greater-than nets that rev B's gate takes over
+# In rev A the equality net drives nothing, so no path runs through the rev B gate. Rev B's AO21 replaces
+# the greater-than net with an OR of it and the gated equality, so the reserve is projected as the
+# required time on the greater-than net, from every path through it, minus the later of the two arrivals.
 set tie_sites {}
 set tie_nets [get_nets -quiet *revb_depth_equal*]
 count_sites revb_depth_equal [lmap net $tie_nets {get_full_name $net}]
@@ -128,16 +128,11 @@ foreach net $tie_nets {
     if {![regexp {^(.*)revb_depth_equal\[(\d+)\]$} $name -> scope sample]} {
         check::fail "net $name names no sample"
     }
-    set targets {}
-    foreach kind {increment_5 decrement_5} {
-        foreach delta [delta_register $scope $kind $sample] {
-            lappend targets [get_pins $delta/D]
-        }
+    set greater [get_nets -quiet "${scope}greater_4\[$sample\]"]
+    if {[llength $greater] != 1} {
+        check::fail "tie site $name has no greater_4\[$sample\] net beside it"
     }
-    if {[llength $targets] != 2} {
-        check::fail "tie site $name has [llength $targets] count-delta registers, not 2"
-    }
-    lappend tie_sites [list $name $driver $targets]
+    lappend tie_sites [list $name $driver [hook_driver $greater]]
 }
 
 # Find the zero-stop sites and the decrement-select loads that the stop will gate
@@ -217,13 +212,13 @@ foreach pin $endpoints {
     lappend results [list [setup_slack $pin] "loop register [get_full_name $pin]" $pin]
 }
 foreach site $tie_sites {
-    lassign $site net driver targets
-    set target [lindex [lsort -real -index 0 [lmap pin $targets {list [required $pin] $pin}]] 0]
-    lassign $target required pin
-    set slack [expr {$required - [arrival $driver]}]
-    check::say [format "tie site %s: required %.3f at %s, arrival %.3f, reserve %.3f ns" \
-        $net $required [get_full_name $pin] [arrival $driver] $slack]
-    lappend results [list $slack "tie site $net (projected)" $pin]
+    lassign $site net driver greater
+    set required [required $greater]
+    set latest [expr {max([arrival $driver], [arrival $greater])}]
+    set slack [expr {$required - $latest}]
+    check::say [format "tie site %s: required %.3f at %s, arrival %.3f (equality) and %.3f (greater-than),\
+        reserve %.3f ns" $net $required [get_full_name $greater] [arrival $driver] [arrival $greater] $slack]
+    lappend results [list $slack "tie site $net (projected)" $greater]
 }
 set assumption_misses 0
 foreach site $zero_sites {
@@ -259,12 +254,15 @@ foreach result [lrange $results 0 2] {
 lassign [lindex $results 0] worst worst_what worst_pin
 
 # Write the worst path for the record
-# A zero-stop site's worst pin is a load of decrement_5, so its path runs on to the loop registers.
+# A zero-stop site's worst pin is a load of decrement_5, so its path runs on to the loop registers. A tie
+# site's is the greater-than driver.
 set report [check::env_or ZSU_REPORT ""]
 if {$report ne ""} {
     file mkdir [file dirname $report]
     if {[string match "zero stop *" $worst_what]} {
         report_checks -path_delay max -through $worst_pin -to $endpoints -digits 3 > $report
+    } elseif {[string match "tie site *" $worst_what]} {
+        report_checks -path_delay max -through $worst_pin -digits 3 > $report
     } else {
         report_checks -path_delay max -to $worst_pin -digits 3 > $report
     }
