@@ -112,6 +112,8 @@ set_propagated_clock [all_clocks]
 # Their path delay group counts in the setup figures below, so a late borrow alone makes the ECO run.
 source $flow/loop_reserve.tcl
 set_max_delay 6.25 -to $zsu_borrow_pins
+source $flow/tie_reserve.tcl
+zsu_tie_budget
 
 set failing [zsu_eco_report before]
 if {!$failing} {
@@ -405,6 +407,7 @@ while {$failing && $round < $last_round} {
 
     # Time the written database on its own extraction
     zsu_eco_parasitics $work/round$round.odb $work/round$round
+    zsu_tie_budget
     set failing [zsu_eco_report round$round]
 }
 
