@@ -145,7 +145,7 @@ selftest-spares:
 	$(call expect_failure,spares,ZSU_ODB=$(SELFTEST)/spare_group_removed.odb ZSU_SPARE_MAP=$(SELFTEST)/spare_cells.csv \
 	    $(CHECKS_OPENROAD) $(CHECKS)/spares.tcl,cells beyond 100 um)
 
-# A loop register behind eight delay cells, a borrow behind four, and a missing zero-stop hook
+# A loop register behind eight delay cells, a borrow and an equality net behind four, and a missing zero-stop hook
 selftest-loop-slack:
 	mkdir -p $(SELFTEST)
 	ZSU_ODB=$(FINAL_ODB) ZSU_TARGET='*u_update*result_count*/D' ZSU_DELAY_CELLS=8 \
@@ -156,6 +156,10 @@ selftest-loop-slack:
 	    ZSU_DAMAGED=$(SELFTEST)/late_borrow.odb $(CHECKS_OPENROAD) $(CHECKS)/selftest/damage_hook.tcl
 	$(call expect_failure,loop_slack_borrow,ZSU_ODB=$(SELFTEST)/late_borrow.odb ZSU_SPEF=$(FINAL_SPEF)slow \
 	    $(CHECKS_OPENROAD) $(CHECKS)/loop_slack.tcl,under 1.2 ns: zero stop gen_lane.0..u_lane.u_update.revb_count_zero.2.)
+	ZSU_ODB=$(FINAL_ODB) ZSU_HOOK='gen_lane[0].u_lane.revb_depth_equal[1]' ZSU_DAMAGE=delay \
+	    ZSU_DAMAGED=$(SELFTEST)/late_equality.odb $(CHECKS_OPENROAD) $(CHECKS)/selftest/damage_hook.tcl
+	$(call expect_failure,loop_slack_equality,ZSU_ODB=$(SELFTEST)/late_equality.odb ZSU_SPEF=$(FINAL_SPEF)slow \
+	    $(CHECKS_OPENROAD) $(CHECKS)/loop_slack.tcl,under 1.2 ns: tie site gen_lane.0..u_lane.revb_depth_equal.1.)
 	ZSU_ODB=$(FINAL_ODB) ZSU_HOOK='gen_lane[1].u_lane.u_update.revb_count_zero[3]' ZSU_DAMAGE=remove \
 	    ZSU_DAMAGED=$(SELFTEST)/missing_hook.odb $(CHECKS_OPENROAD) $(CHECKS)/selftest/damage_hook.tcl
 	$(call expect_failure,loop_slack_hook,ZSU_ODB=$(SELFTEST)/missing_hook.odb ZSU_SPEF=$(FINAL_SPEF)slow \
