@@ -51,6 +51,14 @@ proc required {pin} {
     return $required
 }
 
+proc edge_required {pin edge} {
+    set slack [get_property $pin slack_max_$edge]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        check::fail "[get_full_name $pin] is not timed on its $edge edge"
+    }
+    return [expr {$slack + [get_property $pin arrival_max_$edge]}]
+}
+
 proc center {pin} {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     return [list [check::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -119,6 +127,7 @@ proc hook_driver {net} {
 # In rev A the equality net drives nothing, so no path runs through the rev B gate. Rev B's AO21 replaces
 # the greater-than net with an OR of it and the gated equality, so the reserve is projected as the
 # required time on the greater-than net, from every path through it, minus the later of the two arrivals.
+# Both AO21 inputs are positive unate, so each edge is projected on its own and the worse edge counts.
 set tie_sites {}
 set tie_nets [get_nets -quiet *revb_depth_equal*]
 count_sites revb_depth_equal [lmap net $tie_nets {get_full_name $net}]
@@ -213,11 +222,16 @@ foreach pin $endpoints {
 }
 foreach site $tie_sites {
     lassign $site net driver greater
-    set required [required $greater]
-    set latest [expr {max([arrival $driver], [arrival $greater])}]
-    set slack [expr {$required - $latest}]
-    check::say [format "tie site %s: required %.3f at %s, arrival %.3f (equality) and %.3f (greater-than),\
-        reserve %.3f ns" $net $required [get_full_name $greater] [arrival $driver] [arrival $greater] $slack]
+    set slack 1e30
+    foreach edge {rise fall} {
+        set required [edge_required $greater $edge]
+        set equal [get_property $driver arrival_max_$edge]
+        set later [get_property $greater arrival_max_$edge]
+        set reserve [expr {$required - max($equal, $later)}]
+        check::say [format "tie site %s %s: required %.3f at %s, arrival %.3f (equality) and %.3f\
+            (greater-than), reserve %.3f ns" $net $edge $required [get_full_name $greater] $equal $later $reserve]
+        set slack [expr {min($slack, $reserve)}]
+    }
     lappend results [list $slack "tie site $net (projected)" $greater]
 }
 set assumption_misses 0
