@@ -10,9 +10,10 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R13 come from run R13, the closing run, whose routed database
-carries the clock trunk described under `Clocks`_. Rev A of R13 passed the
-complete sign-off (``SIGNOFF PASS``) and every project check.
+Figures marked R16 come from run R16, whose routed database carries the clock
+trunk described under `Clocks`_. Both revisions of R16 passed the complete
+sign-off (``SIGNOFF PASS``) with ``--record`` and with ``--release``, and
+every project check.
 
 Ports by edge
 -------------
@@ -68,10 +69,10 @@ driving each input and the loads listed below on each output.
 Pin map
 ~~~~~~~
 
-The table below is generated from the final database of R13 by
+The table below is generated from the final database of R16 by
 ``scripts/pin_table.tcl`` (run it with ``ZSU_ODB`` set to the database). It
-is identical to the tables of R8 and R12, because the outline and the pins
-are frozen.
+is identical to the tables of R8, R12 and R13, because the outline and the
+pins are frozen.
 Positions are the pin centers in um along the edge, measured from the die's
 lower left corner, so they are y values on the west and east edges and x
 values on the north and south edges. West and east pins are 1.0 by 0.2 um on
@@ -79,7 +80,7 @@ Metal3 at a 0.42 um track, and north and south pins 0.2 by 1.0 um on Metal4
 at a 0.48 um track. The bits of a bus are in order along the edge. The valid
 and ready pins of the west and east links stand among their data bits.
 
-.. list-table:: Pins of R13
+.. list-table:: Pins of R16
    :header-rows: 1
    :widths: 10 34 12 10 34
 
@@ -285,10 +286,10 @@ share with the rasterizer and shading blocks, and balance the tap so that
 their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
-against that view. ``make check-clock-tree`` measured R13 on its extracted
+against that view. ``make check-clock-tree`` measured R16 on its extracted
 final database:
 
-.. list-table:: ``core_clk`` tree in R13
+.. list-table:: ``core_clk`` tree in R16
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -297,17 +298,17 @@ final database:
      - skew
      - bank lead
    * - slow
-     - 2.474 ns
-     - 0.455 ns
-     - 0.152 to 0.217 ns
+     - 2.496 ns
+     - 0.482 ns
+     - 0.157 to 0.259 ns
    * - typical
-     - 1.596 ns
-     - 0.281 ns
-     - 0.091 to 0.129 ns
+     - 1.579 ns
+     - 0.294 ns
+     - 0.098 to 0.156 ns
    * - fast
-     - 1.106 ns
-     - 0.189 ns
-     - 0.068 to 0.100 ns
+     - 1.084 ns
+     - 0.206 ns
+     - 0.074 to 0.111 ns
 
 Every figure is within its limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
@@ -406,8 +407,8 @@ apart (the kit's TM2.bR).
 
 The specification limits the static drop to 3% per rail, and that limit is
 shared between the levels because their drops add. The block takes its drop
-from the TopMetal1 stripes down to the cells, which was 0.054% (0.647 mV) on
-VSS and 0.048% (0.571 mV) on VDD in R13. Your TopMetal2 straps and everything
+from the TopMetal1 stripes down to the cells, which was 0.046% (0.557 mV) on
+VDD and 0.043% (0.513 mV) on VSS in R16. Your TopMetal2 straps and everything
 above them must stay within the rest of the chip's budget.
 
 Scan
@@ -438,7 +439,7 @@ both resets high while you shift.
 The twelve chains run from ``scan_in[n]`` to ``scan_out[n]``. A chain never
 mixes clocks, and spare flops are on the chains like every other flop.
 
-.. list-table:: Chains in R13
+.. list-table:: Chains in R16
    :header-rows: 1
    :widths: 30 30 40
 
@@ -459,22 +460,22 @@ That is 5,397 scan flops. The SRAM BIST inputs are tied inactive, so the
 macros are tested only through tile load and unload.
 
 Every scan input has its own ``sg13g2_buf_2`` input buffer beside the pin
-(``scan_in_buffer0`` to ``scan_in_buffer11`` in R13), which feeds its chain.
-On ``scan_in[0]``, ``[2]`` and ``[11]`` the hold repair put a delay cell
-(``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those three
+(``scan_in_buffer0`` to ``scan_in_buffer11`` in R16), which feeds its chain.
+On ``scan_in[0]``, ``[2]``, ``[3]`` and ``[11]`` the hold repair put a delay
+cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those four
 pins see the input of the delay cell.
 
 Spare cells
 -----------
 
-The block holds 150 spare groups (R13), placed so that every standard cell
+The block holds 150 spare groups (R16), placed so that every standard cell
 lies within 100 um of one. A group contains two ``sg13g2_sdfrbpq_1`` flops on
 a ``core_clk`` leaf and a scan chain, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21o_1``, two ``sg13g2_inv_1``, and the tie cells that hold their
 inputs. Spare cells are named ``spare_GROUP_ROLE``, and ``make check-spares``
 writes their map (group, cell, master, position) to
-``build/zsu/spare_cells.csv``. In R13 they take 4.08% of the standard-cell
+``build/zsu/spare_cells.csv``. In R16 they take 4.08% of the standard-cell
 area.
 
 A later change of the block's function is made in metal only, on the block's
@@ -497,9 +498,11 @@ rev B adds them as a metal-only respin of rev A:
 Rev B does not go through the flow again. ``make revb-layout`` runs
 ``eco/revb.tcl`` on rev A's routed database, which rewires spare cells for the
 two changes as described under `Spare cells`_, and writes rev B's database,
-GDS, parasitics and netlist to ``build/zsu_revb/``. On R13 the change picks
+GDS, parasitics and netlist to ``build/zsu_revb/``. On R16 the change picks
 31 spare cells (8 for the zero stop and 23 for the tie option), as listed in
-``build/zsu_revb/revb_gates.txt``. ``make revb-xor``
+``build/zsu_revb/revb_gates.txt``. Where rev A leaves a tie site less than
+0.8 ns, the change also takes a spare ``sg13g2_or2_1`` to drive the slow wire
+behind it (three on R15, none on R16). ``make revb-xor``
 compares every layer below Metal1 of the two GDS files. Rev B has its own
 sign-off configuration, ``signoff/zsu_revb.toml``, which ``make signoff-revb``
 runs from a copy of the sources patched to rev B. It holds rev B's instances,
@@ -515,7 +518,7 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The checksum table holds the views of both revisions of R13.
+database. The checksum table holds the views of both revisions of R16.
 
 .. list-table::
    :header-rows: 1
@@ -538,11 +541,10 @@ database. The checksum table holds the views of both revisions of R13.
      - Verilog netlist with scan chains and spare cells
    * - SPEF
      - ``zsu_slow.spef``, ``zsu_typ.spef``, ``zsu_fast.spef``
-     - parasitics from the kit's one, nominal rule set, so the three files
-       hold the same values. Sign-off scales their capacitance by 1.12 at
-       the slow corner and 0.88 at the fast one, and you should do the same.
-       The Liberty models were written from these nominal files, so the
-       slow model is optimistic by that scaling.
+     - parasitics from the kit's one, nominal rule set. The slow file has a
+       capacitance unit of 1.12 pF and the fast file one of 0.88 pF, so
+       they carry the maximum and minimum wire capacitance that sign-off
+       times. The Liberty models were written from these files.
    * - SDC
      - ``zsu_func.sdc``, ``zsu_shift.sdc``
      - constraints of the functional and the scan shift mode
@@ -573,7 +575,7 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R13 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R16 A=build/zsu/handoff B=build/zsu_revb/handoff
 
 .. list-table:: View checksums
    :header-rows: 1
@@ -587,113 +589,113 @@ view is missing::
    * - GDS
      - ``zsu.gds``
      - A
-     - R13
-     - ``bdac8faf7cc057b3578c7b07235a2b085b191eace9b619a1343c76453596c19a``
+     - R16
+     - ``f1b6a837f73ce5442cd6dde54e177fa8207d8be7d8fc14206e4909cbd66755dd``
    * - abstract LEF
      - ``zsu.lef``
      - A
-     - R13
+     - R16
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - A
-     - R13
-     - ``412324cbbb4312b2804c632ed5a0ed8fb6b59e091b8e79e88e40dea76140600c``
+     - R16
+     - ``7962c48e9bc4ac1cad4f534cb425b4cb548d4bfa3c4e9b0bedf32f25aeb00d5a``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - A
-     - R13
-     - ``bd406e587d1de146ad91c35b9b29da730e1f15a61619842d8edc111f81e4b1af``
+     - R16
+     - ``0ac3604577d28aac4ad7dc5a0f53408df1812feb64dc3363128e50074071b68c``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - A
-     - R13
-     - ``9eb48d50cd4135484111181fb84b1a1cd6fced8df83a004853be07f88df9bc02``
+     - R16
+     - ``ea0d7bb743a6416e3e8984fb719d9c6ebe86bd00d80165fc2c80b39ef880c892``
    * - scan netlist
      - ``zsu.v``
      - A
-     - R13
-     - ``b39cb09b18f5de6d3ae9e3cfef7cd7f8fe2246885fb0bf2daf0231ffe56cbc88``
+     - R16
+     - ``8e03d8edf7702a84b39bb7bf453ae668a84eb8243d69bee417cc5eda7e29cf29``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - A
-     - R13
-     - ``84e3327cbb0ee5c66ce508c10b1437d5ef54c9364b910f411c555054a7375206``
+     - R16
+     - ``b50ccfa94c9a3fbc85e6c717eb13f649e7194fe4925b39fbadbb810d37c844ab``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - A
-     - R13
-     - ``dc4fe5c3f990c5a00bf70cbc28e9d4abd2b5f3d7c9481bc8aeeaf8b9363ca3de``
+     - R16
+     - ``1c23d6f16b4a68f54ff68f8b729867bd68e60d547004ed795de29fdec1ca1a51``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - A
-     - R13
-     - ``4989b87516cb4a09e5151f4d73ce6a4ee3e82560cf056c1031adab2cc6386706``
+     - R16
+     - ``8b2d233b16894ec15414f375b1bc820dc98bc91192079301cff27e0f58e7872d``
    * - SDC, functional
      - ``zsu_func.sdc``
      - A
-     - R13
-     - ``a8470ff9cb7802d2d541d7876c836fee0bbdca299da246ec8544259b5813ecfe``
+     - R16
+     - ``26e5acdfc99f6fc4edfc672866bf12024d07d290bc3b27c5b01197a4a93c67f4``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - A
-     - R13
-     - ``9b83e8d7f54f858183ca9299e5653a25268548282e388c34592158acacca3ebc``
+     - R16
+     - ``b0e9508ab30aeee4f224a0866ff8184952f2ff9417064d1d8ab97d1e42166866``
    * - GDS
      - ``zsu.gds``
      - B
-     - R13
-     - ``02c1d8a1cbb928ce2c585309ef4e4b97a864b799ee74b96f0f7a76e0610bdff8``
+     - R16
+     - ``ed4a8529b0db397f6b0594213b4f12794f319fce49630e1284d6ffef8394835e``
    * - abstract LEF
      - ``zsu.lef``
      - B
-     - R13
+     - R16
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - B
-     - R13
-     - ``ec0b3daa641fb5a5083e0c710ce7431e10a73ccd53d71a01c3f6c5229181fc74``
+     - R16
+     - ``8f636fd0903bf772131f07210d91fdaa2224848a05595f66210c7c7ddfd110c2``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - B
-     - R13
-     - ``5bd637ae0dfcca5d5851359e1adb9b3c925674fba0e83121696f896daa2d9883``
+     - R16
+     - ``b631e1e69439a53f6247bfb8ccc4f5d13a7bf8a877e291fa2e61b4f6aaaffcdc``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - B
-     - R13
-     - ``3f894da7a73b71c1bd54cc188f5576a435004d9aece627c28a0ea7925f5afb3f``
+     - R16
+     - ``22bd8ecb6a30dfa2e545bb2ec9918a03679653be1c9c584b015aff25e2836e8d``
    * - scan netlist
      - ``zsu.v``
      - B
-     - R13
-     - ``dcede232e1ffda48fff22b236cc484025f6cb9652afbe5c400da02a65892b727``
+     - R16
+     - ``02d59439b0ee12eedf145983a0e17bfc7ba16f1388dd4665a08c2a2c2d23b162``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - B
-     - R13
-     - ``8967ce41e08b0a691709ca20d47841266cf9ee7ecfb52328f980c4da00b0e91c``
+     - R16
+     - ``b82ddd73deb5cfdeec179cd568b4cfead8c184b01df0a0b72cc6953526244cfc``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - B
-     - R13
-     - ``94488ed0e083c277cf17795e9e76298d1f71e5c65910887cc5cd6c02d4f3c5be``
+     - R16
+     - ``d35edbd95332b431be4ff85f00ef4cf26a1909b3212e3519881809eb546133d6``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - B
-     - R13
-     - ``b099f6eef91022f4bd98d744bb74430c3e11ca014f59a41001a38259b6fed9ba``
+     - R16
+     - ``96607bc8eebb8b838cdd047801e878c0b8d77efa3f386770190c3e80a062067b``
    * - SDC, functional
      - ``zsu_func.sdc``
      - B
-     - R13
-     - ``0546a62001646ec77a09daa06a81cb4c94708918663ce092786b8f14b97fe78f``
+     - R16
+     - ``fb5c44054d77469ca245b773873837a753b0c8b726c4691a57bd46f61a8183c9``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - B
-     - R13
-     - ``61669953077b1ce857d63c83dd2b5f96f2d5054947f45b1a06c531893b6139d2``
+     - R16
+     - ``73b0ed9366c71a6accf3ffa75098ddc8a14ea5b5fbc629dd2e859b67640354ef``
 
 Protocol models
 ---------------

@@ -175,6 +175,29 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - 850,796
+   * - R15
+     - 874fe76
+     - ``make release`` on R14's build: new final stage, rev B with spare
+       drivers at three tie sites; rev A misses the corrected tie-site
+       reserve
+     - 1,500 um
+     - +0.113 (rev A), +0.098 (rev B), sign-off
+     - 0.00
+     - +0.053 (fast)
+     - 0
+     - router 0
+     - 850,796
+   * - R16
+     - c1344ae (pending list of 70e6598)
+     - ``make release`` on a copy of R14's build: four-round ECO with the
+       tie-site targets, final stage, both revisions signed off
+     - 1,500 um
+     - +0.115 (rev A), +0.113 (rev B), sign-off
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - router 0
+     - 850,776
 
 Records:
 
@@ -210,9 +233,13 @@ Records:
 * ``r14_release.rst`` (R14): the release run from an empty build folder, the
   ECO's stop on RSZ-0074 and its fix, rev A's sign-off and rev B's setup
   miss, with the two faults that it showed in the project's path checks.
+* ``r15_tie_reserve.rst`` (R15, R16): the cause of R14B's miss, the
+  corrected project checks and SPEF, the spare drivers of the rev B ECO, and
+  the ECO targets that keep rev A's tie-site reserve, with the sign-off of
+  both revisions.
 
 ``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
-of R14, written by ``make final`` as build/zsu/final.png and reduced for this
+of R16, written by ``make final`` as build/zsu/final.png and reduced for this
 folder with ImageMagick (``convert final.png -resize 600x -colors 64
 routed.png``). ``clock_tree.png`` is the clock tree of R13 after the clock
 tree stage, written by ``make clock-image`` and reduced the same way.

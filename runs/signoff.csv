@@ -1,15 +1,15 @@
 name,figure,value
 zsu,bench_pairs_per_kcycle,1000
-zsu,cell_area_um2,850796
+zsu,cell_area_um2,850776
 zsu,core_area_um2,3.41789e+06
 zsu,die_area_um2,3.7446e+06
 zsu,excepted_endpoints,1442
 zsu,exceptions,8
-zsu,hold_slack_ns,0.052643
+zsu,hold_slack_ns,0.054404
 zsu,max_delays_ns,7.5
 zsu,period_ns,7.5
-zsu,power_mw,59.3328
-zsu,setup_slack_ns,0.112657
+zsu,power_mw,59.3313
+zsu,setup_slack_ns,0.115226
 zsu,synth_cells,38047
 zsu,timed_endpoints,23811
-zsu,wire_length_um,3.37697e+06
+zsu,wire_length_um,3.37684e+06

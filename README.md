@@ -8,7 +8,7 @@ pixels at a time, and the unit returns the updated counts to the hub and a
 per-sample shadow mask to the shading block. It is one flat block, `zsu`, in
 IHP SG13G2 at 133.3 MHz with twelve two-port SRAMs (two lanes of six).
 
-![Routed layout (run R14)](runs/routed.png)
+![Routed layout (run R16)](runs/routed.png)
 
 The specification is in [doc/](doc): the interface (ports, formats,
 registers, resets, revision B), the design plan with floorplan and clocking,
@@ -16,25 +16,28 @@ the review table, the protocol models and the integration notes.
 
 ## Status
 
-**Release 1.0 is not declared.** The release run R14 (`make release` on a
-clean clone with an empty build folder, commit de3c111) signed off rev A, and
-rev B missed setup by 0.045 ns on two endpoints (runs/r14_release.rst).
+Both revisions are signed off on run R16, but **release 1.0 is not
+declared**, because no single `make release` has run from an empty build
+folder to the end (runs/r15_tie_reserve.rst).
 
-- Rev A of R14 ended **SIGNOFF PASS** with `--record` (29 passed) and with
-  `--release` (30 passed), and `make check-project` passed. Worst setup is
-  +0.113 ns at the slow corner and worst hold +0.053 ns at the fast one.
-- Rev B of R14 (R14B) ended **SIGNOFF FAIL** on the slack check alone
-  (-0.045 ns at the slow corner, through the tie-option gate of lane 0,
-  sample 2). Its XOR, path check, project checks, frozen layout and goals
-  passed. signoff/pending lists the miss.
-- The first try of R14 (3d42331) stopped in the routed ECO on RSZ-0074.
-  The ECO was fixed (de3c111) and `make release` was run again in the same
-  build folder, so the stages ahead of the ECO came from the first try by
-  their stamps. No single run from an empty folder has reached the end.
-- R13 and R13B, whose ECO was resumed by hand, are the last databases on
-  which both revisions ended SIGNOFF PASS (rev A setup +0.062 ns, rev B
-  +0.062 ns). The committed flow does not rebuild them. The hand-off
-  checksums in doc/integration.rst are theirs.
+- Rev A of R16 ended **SIGNOFF PASS** with `--record` (29 passed) and with
+  `--release` (30 passed). Worst setup is +0.115 ns at the slow corner and
+  worst hold +0.054 ns at the fast one.
+- Rev B of R16 (R16B) ended **SIGNOFF PASS** with `--record` (29 passed)
+  and with `--release` (30 passed). Its base-layer XOR, path check and
+  project checks passed, and it uses 8 spare cells for the zero stop and 23
+  for the tie option.
+- `make check-project` in the release run failed on `check-loop-slack`,
+  whose tie-site projection paired the required time of one edge with the
+  arrival of the other (1.071 ns). The check now projects each edge on its
+  own (d1f183e), and `make check-project` at that commit passed on R16's
+  database with 1.317 ns at the worst tie site.
+- R16 is `make release` at c1344ae, with the empty pending list of
+  70e6598, on a copy of R14's build folder. Its stages up to detailed
+  routing are R14's, which were built from an empty folder with the same
+  inputs, and were reused by their stamps. The routed ECO, the final
+  stage, both sign-offs and both sets of views ran in R16.
+- The signoff/pending list is empty.
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
@@ -45,7 +48,7 @@ from their select. The outline is frozen: a die of 2,370 by 1,580 um
 **Rev B** (the zero stop and the TIE_FAIL bit) is a patch in [eco/](eco)
 on a copy of the RTL and bench, and a metal-only ECO script on rev A's routed
 database (`make revb-layout`), with its base-layer XOR, spare map, path
-timing and sign-off configuration (signoff/zsu_revb.toml). On R14 it uses 8
+timing and sign-off configuration (signoff/zsu_revb.toml). On R16 it uses 8
 spare cells for the zero stop and 23 for the tie option.
 
 `zsu` is one flat block with no hardened partition, so sign-off times it
@@ -54,20 +57,20 @@ a hierarchy is needed.
 
 ## Targets and results
 
-| target | limit | rev A (R14) | rev B (R14B) |
+| target | limit | rev A (R16) | rev B (R16B) |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.113 ns slow, +1.557 ns typical, +2.170 ns fast. Shift: +2.318 ns slow | **missed**: func -0.045 ns slow on 2 endpoints, +1.557 ns typical, +2.170 ns fast. Shift: +2.318 ns slow |
-| Hold | 0 ns | +0.138 ns slow, +0.131 ns typical, +0.053 ns fast, in both modes | +0.135 ns slow, +0.129 ns typical, +0.052 ns fast |
+| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.115 ns slow, +1.557 ns typical, +2.170 ns fast. Shift: +2.318 ns slow | func: +0.113 ns slow, +1.557 ns typical, +2.170 ns fast. Shift: +2.318 ns slow |
+| Hold | 0 ns | +0.143 ns slow, +0.131 ns typical, +0.054 ns fast (func; shift within 1 ps) | +0.139 ns slow, +0.131 ns typical, +0.054 ns fast |
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
 | Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
-| Utilization | 53% | 56.4% of the core in the final layout (850,796 um2 of cells) | no cell added, removed, resized or moved (goals) |
-| Same-pixel loop slack | at least 1.2 ns | +3.191 ns at the loop registers. The tie-site (+2.391 ns) and zero-stop (+1.845 ns) projections are optimistic (see below) | the tie option takes the lane 0 path to -0.045 ns; the project's path check read +0.474 ns there |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.439 ns, 0.473 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
-| Bank clock lead | 0 to 0.3 ns | 0.162 to 0.264 ns slow, 0.098 to 0.157 ns typical, 0.071 to 0.108 ns fast | rev A's tree |
+| Utilization | 53% | 56.4% of the core in the final layout (850,776 um2 of cells) | no cell added, removed, resized or moved (goals) |
+| Same-pixel loop slack | at least 1.2 ns | +3.038 ns at the loop registers, +1.317 ns projected at the worst tie site and +1.669 ns at the worst zero stop (`check-loop-slack` at d1f183e) | +0.934 ns through the tie option (0.383 ns of the reserve used), +1.907 ns through the zero stop (`make revb-paths`) |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.496 ns, 0.482 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
+| Bank clock lead | 0 to 0.3 ns | 0.157 to 0.259 ns slow, 0.098 to 0.156 ns typical, 0.074 to 0.111 ns fast | rev A's tree |
 | Clock-pin slew | 150 ps at the typical corner | 83 ps | 83 ps |
 | Slew, capacitance, fanout | Liberty's | no miss | no miss |
-| Static IR drop | 3% | 0.046% (0.557 mV on VDD, 0.524 mV on VSS), fed at the 400 strap crossings | 0.046% |
+| Static IR drop | 3% | 0.046% (0.557 mV on VDD, 0.513 mV on VSS), fed at the 400 strap crossings | 0.046% |
 | DRC, LVS | no marker | no marker (main deck), LVS clean | no marker (main deck), LVS clean |
 | Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um | rev A's groups; 31 cells used in rev B |
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
@@ -76,12 +79,13 @@ a hierarchy is needed.
 | Power | not limited | 59.3 mW at the typical corner, bench workload | 59.1 mW |
 | Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
-Rev A figures come from `make signoff` on R14's database (runs/signoff.csv
+Rev A figures come from `make signoff` on R16's database (runs/signoff.csv
 holds its recorded figures) and from the project checks on it. Rev B
-figures come from `make signoff-revb` on R14B (runs/revb_signoff.csv, written
-by that failing run), `make revb-xor`, `make revb-paths` and
-`make check-project-revb`. All of them were run by `make release` at
-de3c111. `make check-project-revb` runs the project checks on rev B's
+figures come from `make signoff-revb` on R16B (runs/revb_signoff.csv),
+`make revb-xor`, `make revb-paths` and `make check-project-revb`. All of
+them were run by `make release` at c1344ae (R16), except the loop-slack
+figures, which come from `make check-project` at d1f183e on the same
+database. `make check-project-revb` runs the project checks on rev B's
 layout and patched RTL: four-state outputs, the clock tree, clock slew,
 spares, TopMetal2, scan shift and the SRAM input hold. It leaves out the
 loop-slack check, whose projected reserve `revb-paths` measures on rev B's
@@ -125,37 +129,31 @@ reuses a build folder whose inputs have not changed.
 
 ## Known weaknesses and open items
 
-- Rev B of R14 misses setup by 0.045 ns at the slow corner (two endpoints
-  of `gen_lane[0].u_lane.decrement_5[2]`), through the tie-option AO21 and
-  a rev A `o21ai_1` that drives 125 fF. No fix has been tried. A rev A
-  repair that leaves more slack on the tie paths, or a rev B repeater from
-  the spare groups on that wire, are the candidates.
-- The project's loop and rev B path checks (`check-loop-slack`,
-  `make revb-paths`) are optimistic. They read build/zsu/final.spef_slow,
-  which `flow/final.tcl` extracts with the kit's nominal rules, while
-  sign-off scales capacitance by 1.12 at the slow corner. On R14B the path
-  check read +0.474 ns where sign-off read -0.045 ns. The loop check also
-  projects a tie site's reserve from the register's required time, so the
-  logic between the tie-site net and the register (about 2 ns on that path)
-  counts as reserve. Neither check has been corrected, so their PASS does
-  not show that the 1.2 ns reserve is met.
-- The hand-off SPEF files and the Liberty models written from them carry
-  the nominal parasitics at all three corners (doc/integration.rst).
+- Rev A's flow reaches the 1.2 ns tie-site reserve only in the routed
+  ECO, which holds the sites to it with path delay targets that sign-off
+  does not see (flow/tie_reserve.tcl). Placement, the clock tree and the
+  router do not know the target, so the ECO took four rounds in R16.
+- The rev B ECO chooses the sites that get a spare driver by the earliest
+  required time of either edge against the latest arrival of either, which
+  is more cautious than `check-loop-slack` (lane 0, sample 2 of R16: 1.071
+  against 1.317 ns). It then adds a driver only where a site is under
+  0.8 ns, and none was on R16.
 - The routed ECO holds, for the rest of a round, every net on which a
   repair stops with RSZ-0074 (a global route that misses a pin after a
   resize), and its setup repairs run without buffer removal, which ignores
-  dont_touch. No net was held in R14's second try. repair_design runs ahead of the setup
-  repair for the same reason.
-- R14's first try stopped in the ECO, and the second try reused the first
-  try's stages up to detailed routing. `make release` has not run in one
-  piece from an empty build folder to the end.
+  dont_touch. No net was held in R14's second try or in R16. repair_design
+  runs ahead of the setup repair for the same reason.
+- `make release` has not run in one piece from an empty build folder to
+  the end. R14 built the stages up to detailed routing from an empty folder,
+  R14's second try and R16 continued from them by their stamps, and R16's
+  project checks were run again after a correction of the loop-slack check.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
   r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
 - The ECO's wire check counts no changed net after a pin swap or a resize
-  in place. The incremental router rerouted those nets in R13 (LVS and the
-  routing check pass), but the ECO leaves pin swaps out of its first
-  repair for that reason.
+  in place. The incremental router rerouted those nets in R13 and in R16's
+  fourth round (LVS and the routing check pass), but the ECO leaves pin
+  swaps out of its first repair for that reason.
 - Rev B can add no diode. Nets that rev B reroutes between distant gates
   can break the antenna rule in a later route, because the router chooses
   the layers, and rev B then takes a spare inverter's input as gate area at
@@ -169,10 +167,10 @@ reuses a build folder whose inputs have not changed.
 - The flow's own repair after global routing is off: its incremental route
   ended in congestion in R11. The repair before detailed routing does that
   work and routes the design again.
-- The flow holds the rev B borrows to a path delay target (flow/
-  loop_reserve.tcl) that sign-off does not see. OpenSTA warns that their
-  driver pins are not valid endpoints (STA-1551), but times them as
-  internal path ends and repairs them.
+- The flow holds the rev B borrows and the equality nets to path delay
+  targets (flow/loop_reserve.tcl, flow/tie_reserve.tcl) that sign-off does
+  not see. OpenSTA warns that their driver pins are not valid endpoints
+  (STA-1551), but times them as internal path ends and repairs them.
 - The LANES = 1 setting is tested in RTL only. Its floorplan is not built.
 - `make model` needs the Debian package `rumur` (`apt-get install rumur`),
   which the project does not install; the model runner fails with an
