@@ -402,7 +402,10 @@ The zero stop sits in the same-pixel loop and uses the 1.2 ns reserve above.
 The tie gate sits in the A+5 test-and-select stage. Its paths through the
 eight ``revb_depth_equal`` sites must keep the same 1.2 ns of setup slack in
 rev A, because the AO21 and its detour to a spare cost about as much as the
-zero stop. A project script checks this reserve on the routed database.
+zero stop. A project script checks this reserve on the routed database. The
+flow holds the borrows and the tie sites to it with path delay targets of its
+own, which sign-off does not read (``flow/loop_reserve.tcl`` after the clock
+tree and in the routed ECO, ``flow/tie_reserve.tcl`` in the routed ECO).
 
 Rev B is a script on rev A's routed database. It uses only spare cells, and it
 adds, moves or resizes no instance. Every layer below Metal1 must match rev A
