@@ -147,11 +147,12 @@ reuses a build folder whose inputs have not changed.
   the end. R14 built the stages up to detailed routing from an empty folder,
   R14's second try and R16 continued from them by their stamps, and R16's
   project checks were run again after a correction of the loop-slack check.
-- Placement does not repeat from one clone to another. A clean rebuild at
-  7fedd07 in a second clone (R17, not yet recorded) synthesized a netlist
-  equal to R14's except for its source paths, with the same stage inputs,
-  and placed it with +0.10 ns of estimated setup slack where R14 had
-  +0.23 ns. The cause has not been found. A rebuild therefore gives a
+- Placement does not repeat. A clean rebuild at 7fedd07 in a second clone
+  (R17, not yet recorded) placed R14's netlist with +0.10 ns of estimated
+  setup slack where R14 had +0.23 ns, and `make place` run again in R14's
+  own clone with the same netlist gave +0.12 ns. Both logs part at the
+  global placer's first conjugate-gradient iteration (residual 0.00209
+  against 0.00163), which runs with 8 threads. A rebuild therefore gives a
   database of its own, which must be signed off again, and its view
   checksums differ from those in doc/integration.rst.
 - R13's database came from an ECO that was resumed three times from its
