@@ -152,9 +152,11 @@ reuses a build folder whose inputs have not changed.
   setup slack where R14 had +0.23 ns, and `make place` run again in R14's
   own clone with the same netlist gave +0.12 ns. Both logs part at the
   global placer's first conjugate-gradient iteration (residual 0.00209
-  against 0.00163), which runs with 8 threads. A rebuild therefore gives a
-  database of its own, which must be signed off again, and its view
-  checksums differ from those in doc/integration.rst.
+  against 0.00163). Two more runs of `make place NUM_CORES=1` in two clones
+  also parted there and placed with +0.24 and +0.06 ns, so one thread does
+  not cure it. A rebuild therefore gives a database of its own, which must
+  be signed off again, and its view checksums differ from those in
+  doc/integration.rst.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
   r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
