@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ZSU_SDC)
 set_propagated_clock [all_clocks]
 source [file join $::env(ZSU_FLOW) loop_reserve.tcl]
+source [file join $::env(ZSU_FLOW) tie_reserve.tcl]
 
 # Estimate clock wires as the router lays them
 # The platform's clock wire model is Metal2 (2.49 ohm/um). The routed R6 clock nets ran 23% on Metal2, 43% on
@@ -134,6 +135,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup, then hold at both corners
+# The equality nets' targets follow the greater-than nets' required times with the tree built.
+zsu_tie_budget
 repair_timing_helper -setup
 repair_timing_helper -hold
 

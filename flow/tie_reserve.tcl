@@ -6,7 +6,7 @@
 # routing. The equality net drives nothing in rev A, so no repair times it: it gets the AO21's input and
 # about 60 um of wire as load, and zsu_tie_budget holds its arrival to the greater-than net's required
 # time. These lines are for the flow only, never for sign-off.
-set zsu_tie_sites {}
+set ::zsu_tie_sites {}
 foreach net [get_nets -quiet -hierarchical *revb_depth_equal*] {
     set name [get_full_name $net]
     if {![regexp {^(.*)revb_depth_equal\[(\d+)\]$} $name -> scope sample]} {
@@ -21,19 +21,19 @@ foreach net [get_nets -quiet -hierarchical *revb_depth_equal*] {
     if {[llength $equal_pin] != 1 || [llength $greater_pin] != 1} {
         error "tie reserve: $name or its greater-than net has no single driver"
     }
-    lappend zsu_tie_sites [list $equal_pin $greater_pin]
+    lappend ::zsu_tie_sites [list $equal_pin $greater_pin]
 }
-if {[llength $zsu_tie_sites] != 8} {
-    error "tie reserve: found [llength $zsu_tie_sites] tie sites, not 8"
+if {[llength $::zsu_tie_sites] != 8} {
+    error "tie reserve: found [llength $::zsu_tie_sites] tie sites, not 8"
 }
 set_load 0.015 [get_nets -quiet -hierarchical *revb_depth_equal*]
-foreach site $zsu_tie_sites {
+foreach site $::zsu_tie_sites {
     set_max_delay 6.25 -through [lindex $site 1]
 }
 
 # Hold each equality net to the required time of its greater-than net
-# The required time moves as the repair speeds up the paths after the site, so each ECO round sets it
-# again from its own extraction.
+# The required time moves as the repair speeds up the paths after the site, so the clock tree stage sets
+# it before its setup repair and each ECO round sets it again from its own extraction.
 proc zsu_tie_budget {} {
     foreach site $::zsu_tie_sites {
         lassign $site equal_pin greater_pin
