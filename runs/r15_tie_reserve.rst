@@ -247,6 +247,9 @@ Not done
 * ``make release`` has not run in one piece from an empty build folder. R16
   continued from R14's router database, and its project checks were run
   again at d1f183e, so release 1.0 is not declared.
-* The tie-site targets act only in the routed ECO. Placement and the clock
-  tree still leave the sites short, and the ECO then spends its first round
-  on them (R16 round 1 moved 120 cells).
+* In R16 the tie-site targets acted only in the routed ECO, which spent its
+  first round on them (120 cells moved). Since c5e665d the clock tree
+  stage repairs toward them too. On one placement of R14's netlist that
+  raised the worst tie site after the tree from 1.033 to 1.541 ns, with
+  estimated parasitics and setup unchanged at +0.040 ns. No run to GDS has
+  used it yet.

@@ -129,10 +129,14 @@ reuses a build folder whose inputs have not changed.
 
 ## Known weaknesses and open items
 
-- Rev A's flow reaches the 1.2 ns tie-site reserve only in the routed
-  ECO, which holds the sites to it with path delay targets that sign-off
-  does not see (flow/tie_reserve.tcl). Placement, the clock tree and the
-  router do not know the target, so the ECO took four rounds in R16.
+- R16's rev A reached the 1.2 ns tie-site reserve only in the routed ECO,
+  which holds the sites to it with path delay targets that sign-off does
+  not see (flow/tie_reserve.tcl), and the ECO took four rounds. Since
+  c5e665d the clock tree stage repairs toward the same targets. On one
+  placement that raised the worst tie site at the clock tree from 1.033 to
+  1.541 ns (estimated parasitics), with setup unchanged at +0.040 ns, but
+  no run to GDS has used it yet, and R16 was made without it. Placement
+  does not know the targets.
 - The rev B ECO chooses the sites that get a spare driver by the earliest
   required time of either edge against the latest arrival of either, which
   is more cautious than `check-loop-slack` (lane 0, sample 2 of R16: 1.071
