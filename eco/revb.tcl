@@ -467,14 +467,27 @@ proc tree_nets {root} {
 set reset_root [source_net [pin_net $enable RESET_B]]
 set reset_nets [tree_nets $reset_root]
 
+# Take the reset net whose pins, with the flop, span the least wire
+# The router routes a touched net again from scratch. A long net of the tree can then come back with a long
+# Metal2 run at one far buffer input and break the antenna rule, as net9756 of run R18 did at fanout9756/A.
 proc take_reset {flop} {
     set best ""
     foreach net $::reset_nets {
         set count [llength [loads $net]]
         if {$count >= $::max_fanout} continue
-        set gap [distance [center [[driver $net] getInst]] [center $flop]]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $net $gap]
+        lassign [center $flop] left bottom
+        set right $left
+        set top $bottom
+        foreach iterm [$net getITerms] {
+            lassign [center [$iterm getInst]] x y
+            set left [expr {min($left, $x)}]
+            set right [expr {max($right, $x)}]
+            set bottom [expr {min($bottom, $y)}]
+            set top [expr {max($top, $y)}]
+        }
+        set span [expr {$right - $left + $top - $bottom}]
+        if {$best eq "" || $span < [lindex $best 1]} {
+            set best [list $net $span]
         }
     }
     if {$best eq ""} {
