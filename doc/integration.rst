@@ -10,10 +10,11 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R16 come from run R16, whose routed database carries the clock
-trunk described under `Clocks`_. Both revisions of R16 passed the complete
-sign-off (``SIGNOFF PASS``) with ``--record`` and with ``--release``, and
-every project check.
+Figures marked R18 come from run R18, a release run from an empty build
+folder, whose routed database carries the clock trunk described under
+`Clocks`_. Both revisions of R18 passed the complete sign-off
+(``SIGNOFF PASS``) with ``--record`` and with ``--release``. Rev A misses
+one project target, the bank lead at the slow corner (see `Clocks`_).
 
 Ports by edge
 -------------
@@ -69,10 +70,10 @@ driving each input and the loads listed below on each output.
 Pin map
 ~~~~~~~
 
-The table below is generated from the final database of R16 by
+The table below is generated from the final database of R18 by
 ``scripts/pin_table.tcl`` (run it with ``ZSU_ODB`` set to the database). It
-is identical to the tables of R8, R12 and R13, because the outline and the
-pins are frozen.
+is identical to the tables of R8, R12, R13 and R16, because the outline and
+the pins are frozen.
 Positions are the pin centers in um along the edge, measured from the die's
 lower left corner, so they are y values on the west and east edges and x
 values on the north and south edges. West and east pins are 1.0 by 0.2 um on
@@ -80,7 +81,7 @@ Metal3 at a 0.42 um track, and north and south pins 0.2 by 1.0 um on Metal4
 at a 0.48 um track. The bits of a bus are in order along the edge. The valid
 and ready pins of the west and east links stand among their data bits.
 
-.. list-table:: Pins of R16
+.. list-table:: Pins of R18
    :header-rows: 1
    :widths: 10 34 12 10 34
 
@@ -286,10 +287,10 @@ share with the rasterizer and shading blocks, and balance the tap so that
 their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
-against that view. ``make check-clock-tree`` measured R16 on its extracted
+against that view. ``make check-clock-tree`` measured R18 on its extracted
 final database:
 
-.. list-table:: ``core_clk`` tree in R16
+.. list-table:: ``core_clk`` tree in R18
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -298,19 +299,22 @@ final database:
      - skew
      - bank lead
    * - slow
-     - 2.496 ns
-     - 0.482 ns
-     - 0.157 to 0.259 ns
+     - 2.596 ns
+     - 0.520 ns
+     - 0.148 to 0.308 ns
    * - typical
-     - 1.579 ns
-     - 0.294 ns
-     - 0.098 to 0.156 ns
+     - 1.638 ns
+     - 0.314 ns
+     - 0.086 to 0.186 ns
    * - fast
-     - 1.084 ns
-     - 0.206 ns
-     - 0.074 to 0.111 ns
+     - 1.109 ns
+     - 0.207 ns
+     - 0.062 to 0.134 ns
 
-Every figure is within its limit. The project checks measure ``core_clk``
+The bank lead at the slow corner misses its limit by 8 ps, at the two depth
+macros of lane 0 in the west half of channel 1. Sign-off's setup and hold
+pass on every path of those macros. Every other figure is within its
+limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
 
 Resets
@@ -407,8 +411,8 @@ apart (the kit's TM2.bR).
 
 The specification limits the static drop to 3% per rail, and that limit is
 shared between the levels because their drops add. The block takes its drop
-from the TopMetal1 stripes down to the cells, which was 0.046% (0.557 mV) on
-VDD and 0.043% (0.513 mV) on VSS in R16. Your TopMetal2 straps and everything
+from the TopMetal1 stripes down to the cells, which was 0.043% (0.512 mV) on
+VDD and 0.048% (0.580 mV) on VSS in R18. Your TopMetal2 straps and everything
 above them must stay within the rest of the chip's budget.
 
 Scan
@@ -439,7 +443,7 @@ both resets high while you shift.
 The twelve chains run from ``scan_in[n]`` to ``scan_out[n]``. A chain never
 mixes clocks, and spare flops are on the chains like every other flop.
 
-.. list-table:: Chains in R16
+.. list-table:: Chains in R18
    :header-rows: 1
    :widths: 30 30 40
 
@@ -460,7 +464,7 @@ That is 5,397 scan flops. The SRAM BIST inputs are tied inactive, so the
 macros are tested only through tile load and unload.
 
 Every scan input has its own ``sg13g2_buf_2`` input buffer beside the pin
-(``scan_in_buffer0`` to ``scan_in_buffer11`` in R16), which feeds its chain.
+(``scan_in_buffer0`` to ``scan_in_buffer11`` in R18), which feeds its chain.
 On ``scan_in[0]``, ``[2]``, ``[3]`` and ``[11]`` the hold repair put a delay
 cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those four
 pins see the input of the delay cell.
@@ -468,14 +472,14 @@ pins see the input of the delay cell.
 Spare cells
 -----------
 
-The block holds 150 spare groups (R16), placed so that every standard cell
+The block holds 150 spare groups (R18), placed so that every standard cell
 lies within 100 um of one. A group contains two ``sg13g2_sdfrbpq_1`` flops on
 a ``core_clk`` leaf and a scan chain, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21o_1``, two ``sg13g2_inv_1``, and the tie cells that hold their
 inputs. Spare cells are named ``spare_GROUP_ROLE``, and ``make check-spares``
 writes their map (group, cell, master, position) to
-``build/zsu/spare_cells.csv``. In R16 they take 4.08% of the standard-cell
+``build/zsu/spare_cells.csv``. In R18 they take 4.06% of the standard-cell
 area.
 
 A later change of the block's function is made in metal only, on the block's
@@ -498,11 +502,11 @@ rev B adds them as a metal-only respin of rev A:
 Rev B does not go through the flow again. ``make revb-layout`` runs
 ``eco/revb.tcl`` on rev A's routed database, which rewires spare cells for the
 two changes as described under `Spare cells`_, and writes rev B's database,
-GDS, parasitics and netlist to ``build/zsu_revb/``. On R16 the change picks
+GDS, parasitics and netlist to ``build/zsu_revb/``. On R18 the change picks
 31 spare cells (8 for the zero stop and 23 for the tie option), as listed in
 ``build/zsu_revb/revb_gates.txt``. Where rev A leaves a tie site less than
 0.8 ns, the change also takes a spare ``sg13g2_or2_1`` to drive the slow wire
-behind it (three on R15, none on R16). ``make revb-xor``
+behind it (three on R15, none on R16 or R18). ``make revb-xor``
 compares every layer below Metal1 of the two GDS files. Rev B has its own
 sign-off configuration, ``signoff/zsu_revb.toml``, which ``make signoff-revb``
 runs from a copy of the sources patched to rev B. It holds rev B's instances,
@@ -518,7 +522,8 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The checksum table holds the views of both revisions of R16.
+database. The checksum table holds the views of rev A of R18 and rev B of
+R18B, made on R18's rev A.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +580,7 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R16 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R18 A=build/zsu/handoff B=build/zsu_revb/handoff
 
 .. list-table:: View checksums
    :header-rows: 1
@@ -589,113 +594,113 @@ view is missing::
    * - GDS
      - ``zsu.gds``
      - A
-     - R16
-     - ``f1b6a837f73ce5442cd6dde54e177fa8207d8be7d8fc14206e4909cbd66755dd``
+     - R18
+     - ``a68bf2f1b1449eddecf22153b6e57efa672a4d352adb589b9b34cca212eecd4e``
    * - abstract LEF
      - ``zsu.lef``
      - A
-     - R16
+     - R18
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - A
-     - R16
-     - ``7962c48e9bc4ac1cad4f534cb425b4cb548d4bfa3c4e9b0bedf32f25aeb00d5a``
+     - R18
+     - ``5b869d106114b8f99a3eb3e714e757724e1017af6898cef8773da6d4e3e6e086``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - A
-     - R16
-     - ``0ac3604577d28aac4ad7dc5a0f53408df1812feb64dc3363128e50074071b68c``
+     - R18
+     - ``940e71142c805f3ca2885748655488844fcdd20a5b26bf1b9ac65dfa476ebacc``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - A
-     - R16
-     - ``ea0d7bb743a6416e3e8984fb719d9c6ebe86bd00d80165fc2c80b39ef880c892``
+     - R18
+     - ``cd0c09ed55cd824f382374db4da378abad36b7e05fa1baaf66b353436e55cf8f``
    * - scan netlist
      - ``zsu.v``
      - A
-     - R16
-     - ``8e03d8edf7702a84b39bb7bf453ae668a84eb8243d69bee417cc5eda7e29cf29``
+     - R18
+     - ``fd0c75856321f4ef32bb38a20daadc6b47e4cf3f2280622eea3eb804d22325b8``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - A
-     - R16
-     - ``b50ccfa94c9a3fbc85e6c717eb13f649e7194fe4925b39fbadbb810d37c844ab``
+     - R18
+     - ``f86f36ca8a2edab187dffebdfbd75b3f8b0cc1b9749c2d262b20d17f3e6b8754``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - A
-     - R16
-     - ``1c23d6f16b4a68f54ff68f8b729867bd68e60d547004ed795de29fdec1ca1a51``
+     - R18
+     - ``aa1561d09cd85546c0d27c9030aa9bc336d95d6b38055039d33f79d4c1ac8400``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - A
-     - R16
-     - ``8b2d233b16894ec15414f375b1bc820dc98bc91192079301cff27e0f58e7872d``
+     - R18
+     - ``742b4afe347f3f9dca14d121d855fa9e6412a8344a4f9ee5f53dc898b45e36a6``
    * - SDC, functional
      - ``zsu_func.sdc``
      - A
-     - R16
-     - ``26e5acdfc99f6fc4edfc672866bf12024d07d290bc3b27c5b01197a4a93c67f4``
+     - R18
+     - ``0f43bb4bf296412ec5c1a9f0963b1c8fed1296f83c86751c023f5546db2df6a8``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - A
-     - R16
-     - ``b0e9508ab30aeee4f224a0866ff8184952f2ff9417064d1d8ab97d1e42166866``
+     - R18
+     - ``6a30e8f7305f319893f9a61b1586adba425b1e51f238e7a2a892d50a8cce4fd8``
    * - GDS
      - ``zsu.gds``
      - B
-     - R16
-     - ``ed4a8529b0db397f6b0594213b4f12794f319fce49630e1284d6ffef8394835e``
+     - R18
+     - ``0d021a972e9c9243912d94352ca1014fc59d094a1e648e3bc64121d8bfdfdd09``
    * - abstract LEF
      - ``zsu.lef``
      - B
-     - R16
+     - R18
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - B
-     - R16
-     - ``8f636fd0903bf772131f07210d91fdaa2224848a05595f66210c7c7ddfd110c2``
+     - R18
+     - ``9cdb8092f52129a8340049ce8d914e383a1082a3678a114fd70ecb3ce346976d``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - B
-     - R16
-     - ``b631e1e69439a53f6247bfb8ccc4f5d13a7bf8a877e291fa2e61b4f6aaaffcdc``
+     - R18
+     - ``eff1ab244f29d3abfb562aa4b559a3eba09f277e044113fdce361cfddde8a61f``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - B
-     - R16
-     - ``22bd8ecb6a30dfa2e545bb2ec9918a03679653be1c9c584b015aff25e2836e8d``
+     - R18
+     - ``dbeee4ee68ad77579c5f4d4c81a3cb17e9a654d0e504e42fa9ab9358c0e7353a``
    * - scan netlist
      - ``zsu.v``
      - B
-     - R16
-     - ``02d59439b0ee12eedf145983a0e17bfc7ba16f1388dd4665a08c2a2c2d23b162``
+     - R18
+     - ``787851497d3816a3ef9edc69c6d52fc8df0d3a28af41b091869622539d274660``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - B
-     - R16
-     - ``b82ddd73deb5cfdeec179cd568b4cfead8c184b01df0a0b72cc6953526244cfc``
+     - R18
+     - ``2abadd1ef33f47841d735505bb4b30eba8b8f9371f02572bfd43d2f92b0e07e7``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - B
-     - R16
-     - ``d35edbd95332b431be4ff85f00ef4cf26a1909b3212e3519881809eb546133d6``
+     - R18
+     - ``2171b7f9b592cbfb4fd9bc1f08600429f20d3d6c4ed2b9fb02754c2f578e6b3c``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - B
-     - R16
-     - ``96607bc8eebb8b838cdd047801e878c0b8d77efa3f386770190c3e80a062067b``
+     - R18
+     - ``364ad4dee39f2c0125727322bbe62cc6a0fae42ba5c6c94c158202c20b561797``
    * - SDC, functional
      - ``zsu_func.sdc``
      - B
-     - R16
-     - ``fb5c44054d77469ca245b773873837a753b0c8b726c4691a57bd46f61a8183c9``
+     - R18
+     - ``cdb120e77c774dd4a5e9ad612e2f9dd0abaeedbf7de2dfb7a4aae751291f423f``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - B
-     - R16
-     - ``73b0ed9366c71a6accf3ffa75098ddc8a14ea5b5fbc629dd2e859b67640354ef``
+     - R18
+     - ``ede490ccdf3dda4b24150b49c12028bca310cb2ee359572f5e517925190c05d4``
 
 Protocol models
 ---------------

@@ -198,6 +198,18 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - 850,776
+   * - R18
+     - daeb7cf, rev B at d7aed41
+     - ``make release`` from an empty build folder: three-round ECO, rev A
+       signed off with a bank lead miss, rev B stopped on an antenna and
+       made again by ``make release-revb``
+     - 1,500 um
+     - +0.048 (rev A), +0.049 (rev B), sign-off
+     - 0.00
+     - +0.050 (fast)
+     - 0
+     - router 0
+     - 853,341
 
 Records:
 
@@ -237,9 +249,12 @@ Records:
   corrected project checks and SPEF, the spare drivers of the rev B ECO, and
   the ECO targets that keep rev A's tie-site reserve, with the sign-off of
   both revisions.
+* ``r18_release.rst`` (R18, R19): the release run from an empty build
+  folder at daeb7cf, rev A's bank lead miss, the antenna stop of rev B and
+  its fix, and rev B made again on R18's rev A.
 
 ``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
-of R16, written by ``make final`` as build/zsu/final.png and reduced for this
+of R18, written by ``make final`` as build/zsu/final.png and reduced for this
 folder with ImageMagick (``convert final.png -resize 600x -colors 64
 routed.png``). ``clock_tree.png`` is the clock tree of R13 after the clock
 tree stage, written by ``make clock-image`` and reduced the same way.
