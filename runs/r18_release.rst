@@ -120,7 +120,7 @@ not met.
 
 The clock tree stage left that bank copy at 0.234 to 0.237 ns, above the
 0.18 ns aim because it adds whole delay stages, and the routed wires added
-about 0.07 ns. R16 had 0.157 to 0.259 ns on the same stage. The clock tree
+about 0.07 ns. R16's final database had 0.157 to 0.259 ns. The clock tree
 stage measures the leads only on estimated wires and nothing after it
 checks them, so a rebuild can land either side of 0.3 ns. The fix that
 follows is to measure the leads in the routed ECO from its extraction and
@@ -132,7 +132,7 @@ Rev B
 The release run's rev B stopped in the metal-only ECO on an antenna
 violation. The ECO took the reset of the two TIE_FAIL flops of group k3
 from net9756, the net of the core reset tree whose driver was nearest. That
-net also reaches fanout9756 and two flops 220 to 300 um north, and the
+net also reaches fanout9756 and two flops, 220 to 300 um north of them, and the
 router, which routes a touched net again from scratch, gave it a Metal2 run
 whose area is 244 times the gate area at fanout9756/A (limit 200). Two
 shield rounds put spare inverters on the net near that buffer, but neither
