@@ -22,30 +22,7 @@ source [file join $::env(ZSU_FLOW) tie_reserve.tcl]
 set_wire_rc -clock -resistance 1.47e-3 -capacitance 1.75e-4
 estimate_parasitics -placement
 
-# Put a chain of delay buffers in front of some clock pins of one net
-# The last stage is a sg13g2_buf_4 where it drives several flops, to keep their clock slew short.
-proc zsu_delay_chain {prefix inputs stages} {
-    set block [ord::get_db_block]
-    set upstream [[lindex $inputs 0] getNet]
-    lassign [[[lindex $inputs 0] getInst] getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set size [expr {$stage == $stages - 1 && [llength $inputs] > 1 ? 4 : 2}]
-        set master [[ord::get_db] findMaster sg13g2_buf_$size]
-        set name ${prefix}_[incr ::zsu_delay_count]
-        set buffer [odb::dbInst_create $block $master $name]
-        set next [odb::dbNet_create $block ${name}_net]
-        $next setSigType CLOCK
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm X] connect $next
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set upstream $next
-    }
-    foreach iterm $inputs {
-        $iterm disconnect
-        $iterm connect $upstream
-    }
-}
+source [file join $::env(ZSU_FLOW) clock_procs.tcl]
 
 # Copy clock buffers that drive more than eight loads
 # Below some cloned clock gates the tree builder's root buffer drives 16 branch buffers (R12), above the

@@ -115,7 +115,44 @@ set_max_delay 6.25 -to $zsu_borrow_pins
 source $flow/tie_reserve.tcl
 zsu_tie_budget
 
-set failing [zsu_eco_report before]
+# Measure the bank leads on the extracted wires
+# The clock tree stage sets the banks on estimated wires, and in R18 the routed wires added 0.07 ns to
+# lane 0's bank 0, which then led its capture flops by 0.308 ns at the slow corner. A bank copy that leads
+# by more than lead_limit gets one more delay buffer in front of it in the next round, unless its least
+# lead would then fall below lead_floor. Arrivals are the latest of the two corners, which is the slow one.
+source $flow/clock_procs.tcl
+set lead_limit 0.28
+set lead_floor 0.03
+set lead_step 0.12
+proc zsu_eco_leads {when} {
+    set ::zsu_lead_trims {}
+    set all {}
+    foreach gate [zsu_bank_gates] {
+        set leads [zsu_bank_leads $gate]
+        if {[llength $leads] == 0} {
+            error "no capture flop found below bank gate [$gate getName]"
+        }
+        lappend all {*}$leads
+        set least [tcl::mathfunc::min {*}$leads]
+        set most [tcl::mathfunc::max {*}$leads]
+        if {$most <= $::lead_limit} continue
+        set range [format "%.3f to %.3f ns" $least $most]
+        if {$least - $::lead_step < $::lead_floor} {
+            puts "eco: $when bank gate [$gate getName] leads $range, too close to zero for another delay buffer"
+            continue
+        }
+        puts "eco: $when bank gate [$gate getName] leads $range, over $::lead_limit ns"
+        lappend ::zsu_lead_trims $gate
+    }
+    if {[llength $all] == 0} {
+        error "no bank gate found"
+    }
+    puts [format "eco: %-6s bank leads %.3f to %.3f ns (slow), %d bank gates to delay" $when \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $::zsu_lead_trims]]
+    return [llength $::zsu_lead_trims]
+}
+
+set failing [expr {[zsu_eco_report before] + [zsu_eco_leads before]}]
 if {!$failing} {
     file copy -force $input $output
     zsu_eco_log "nothing fails, copied $input to $output"
@@ -227,6 +264,11 @@ while {$failing && $round < $last_round} {
         if {![$net isSpecial]} {
             dict set pins_before [$net getName] [zsu_eco_pins $net]
         }
+    }
+
+    # Delay the bank copies that lead by too much
+    foreach gate $::zsu_lead_trims {
+        zsu_delay_chain eco_round${round}_bank [list [$gate findITerm CLK]] 1
     }
 
     # Add diodes where the routed wires break antenna rules
@@ -408,7 +450,7 @@ while {$failing && $round < $last_round} {
     # Time the written database on its own extraction
     zsu_eco_parasitics $work/round$round.odb $work/round$round
     zsu_tie_budget
-    set failing [zsu_eco_report round$round]
+    set failing [expr {[zsu_eco_report round$round] + [zsu_eco_leads round$round]}]
 }
 
 file copy -force $work/round$round.odb $output

@@ -18,8 +18,8 @@ FLOORPLAN_INPUTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.t
     check_supplies.tcl scan_replace.tcl)
 PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl check_constraints.tcl place_repair.tcl \
     place_finish.tcl)
-CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_skew.tcl clock_banks.tcl loop_reserve.tcl \
-    tie_reserve.tcl)
+CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_procs.tcl clock_skew.tcl clock_banks.tcl \
+    loop_reserve.tcl tie_reserve.tcl)
 ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
 FINAL_INPUTS := $(addprefix flow/,final.tcl image.tcl)
 
