@@ -685,8 +685,13 @@ lead their capture registers by about 0.18 ns (``clock_banks.tcl``).
 
 These steps estimate clock wires at 1.47 ohm/um and 0.175 fF/um, the mix of
 layers that the routed clock nets use, because the platform's Metal2 figures
-made the banks look 0.1 to 0.2 ns later than extraction showed. The measured
-insertion delay, skew and lead are in runs/ and in the README.
+made the banks look 0.1 to 0.2 ns later than extraction showed. The estimate
+still differs per bank: in R18 one bank copy left the clock tree stage at
+0.237 ns and led by 0.308 ns on its routed wires. The routed ECO
+(``flow/eco.tcl``) therefore measures the leads again on each extraction, at
+the slow corner, and puts one more ``sg13g2_buf_2`` in front of any bank copy
+that leads by more than 0.28 ns. The measured insertion delay, skew and lead
+are in runs/ and in the README.
 
 Power grid
 ----------
