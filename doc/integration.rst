@@ -10,11 +10,11 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R18 come from run R18, a release run from an empty build
-folder, whose routed database carries the clock trunk described under
-`Clocks`_. Both revisions of R18 passed the complete sign-off
-(``SIGNOFF PASS``) with ``--record`` and with ``--release``. Rev A misses
-one project target, the bank lead at the slow corner (see `Clocks`_).
+Figures marked R20 come from run R20, the release run of release 1.0 from
+an empty build folder, whose routed database carries the clock trunk
+described under `Clocks`_. Both revisions of R20 passed the complete
+sign-off (``SIGNOFF PASS``) with ``--record`` and with ``--release``, and
+every project check.
 
 Ports by edge
 -------------
@@ -70,10 +70,10 @@ driving each input and the loads listed below on each output.
 Pin map
 ~~~~~~~
 
-The table below is generated from the final database of R18 by
+The table below is generated from the final database of R20 by
 ``scripts/pin_table.tcl`` (run it with ``ZSU_ODB`` set to the database). It
-is identical to the tables of R8, R12, R13 and R16, because the outline and
-the pins are frozen.
+is identical to the tables of R8, R12, R13, R16 and R18, because the outline
+and the pins are frozen.
 Positions are the pin centers in um along the edge, measured from the die's
 lower left corner, so they are y values on the west and east edges and x
 values on the north and south edges. West and east pins are 1.0 by 0.2 um on
@@ -81,7 +81,7 @@ Metal3 at a 0.42 um track, and north and south pins 0.2 by 1.0 um on Metal4
 at a 0.48 um track. The bits of a bus are in order along the edge. The valid
 and ready pins of the west and east links stand among their data bits.
 
-.. list-table:: Pins of R18
+.. list-table:: Pins of R20
    :header-rows: 1
    :widths: 10 34 12 10 34
 
@@ -287,10 +287,10 @@ share with the rasterizer and shading blocks, and balance the tap so that
 their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
-against that view. ``make check-clock-tree`` measured R18 on its extracted
+against that view. ``make check-clock-tree`` measured R20 on its extracted
 final database:
 
-.. list-table:: ``core_clk`` tree in R18
+.. list-table:: ``core_clk`` tree in R20
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -299,22 +299,19 @@ final database:
      - skew
      - bank lead
    * - slow
-     - 2.596 ns
-     - 0.520 ns
-     - 0.148 to 0.308 ns
+     - 2.518 ns
+     - 0.494 ns
+     - 0.201 to 0.258 ns
    * - typical
-     - 1.638 ns
-     - 0.314 ns
-     - 0.086 to 0.186 ns
+     - 1.595 ns
+     - 0.306 ns
+     - 0.112 to 0.158 ns
    * - fast
-     - 1.109 ns
-     - 0.207 ns
-     - 0.062 to 0.134 ns
+     - 1.092 ns
+     - 0.211 ns
+     - 0.073 to 0.115 ns
 
-The bank lead at the slow corner misses its limit by 8 ps, at the two depth
-macros of lane 0 in the west half of channel 1. Sign-off's setup and hold
-pass on every path of those macros. Every other figure is within its
-limit. The project checks measure ``core_clk``
+Every figure is within its limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
 
 Resets
@@ -411,8 +408,8 @@ apart (the kit's TM2.bR).
 
 The specification limits the static drop to 3% per rail, and that limit is
 shared between the levels because their drops add. The block takes its drop
-from the TopMetal1 stripes down to the cells, which was 0.043% (0.512 mV) on
-VDD and 0.048% (0.580 mV) on VSS in R18. Your TopMetal2 straps and everything
+from the TopMetal1 stripes down to the cells, which was 0.048% (0.578 mV) on
+VDD and 0.065% (0.785 mV) on VSS in R20. Your TopMetal2 straps and everything
 above them must stay within the rest of the chip's budget.
 
 Scan
@@ -443,7 +440,7 @@ both resets high while you shift.
 The twelve chains run from ``scan_in[n]`` to ``scan_out[n]``. A chain never
 mixes clocks, and spare flops are on the chains like every other flop.
 
-.. list-table:: Chains in R18
+.. list-table:: Chains in R20
    :header-rows: 1
    :widths: 30 30 40
 
@@ -464,22 +461,22 @@ That is 5,397 scan flops. The SRAM BIST inputs are tied inactive, so the
 macros are tested only through tile load and unload.
 
 Every scan input has its own ``sg13g2_buf_2`` input buffer beside the pin
-(``scan_in_buffer0`` to ``scan_in_buffer11`` in R18), which feeds its chain.
-On ``scan_in[0]``, ``[2]``, ``[3]`` and ``[11]`` the hold repair put a delay
+(``scan_in_buffer0`` to ``scan_in_buffer11`` in R20), which feeds its chain.
+On ``scan_in[0]``, ``[2]``, ``[5]`` and ``[11]`` the hold repair put a delay
 cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those four
 pins see the input of the delay cell.
 
 Spare cells
 -----------
 
-The block holds 150 spare groups (R18), placed so that every standard cell
+The block holds 150 spare groups (R20), placed so that every standard cell
 lies within 100 um of one. A group contains two ``sg13g2_sdfrbpq_1`` flops on
 a ``core_clk`` leaf and a scan chain, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21o_1``, two ``sg13g2_inv_1``, and the tie cells that hold their
 inputs. Spare cells are named ``spare_GROUP_ROLE``, and ``make check-spares``
 writes their map (group, cell, master, position) to
-``build/zsu/spare_cells.csv``. In R18 they take 4.06% of the standard-cell
+``build/zsu/spare_cells.csv``. In R20 they take 4.08% of the standard-cell
 area.
 
 A later change of the block's function is made in metal only, on the block's
@@ -502,11 +499,11 @@ rev B adds them as a metal-only respin of rev A:
 Rev B does not go through the flow again. ``make revb-layout`` runs
 ``eco/revb.tcl`` on rev A's routed database, which rewires spare cells for the
 two changes as described under `Spare cells`_, and writes rev B's database,
-GDS, parasitics and netlist to ``build/zsu_revb/``. On R18 the change picks
+GDS, parasitics and netlist to ``build/zsu_revb/``. On R20 the change picks
 31 spare cells (8 for the zero stop and 23 for the tie option), as listed in
 ``build/zsu_revb/revb_gates.txt``. Where rev A leaves a tie site less than
 0.8 ns, the change also takes a spare ``sg13g2_or2_1`` to drive the slow wire
-behind it (three on R15, none on R16 or R18). ``make revb-xor``
+behind it (three on R15, none on R16, R18 or R20). ``make revb-xor``
 compares every layer below Metal1 of the two GDS files. Rev B has its own
 sign-off configuration, ``signoff/zsu_revb.toml``, which ``make signoff-revb``
 runs from a copy of the sources patched to rev B. It holds rev B's instances,
@@ -522,8 +519,8 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The checksum table holds the views of rev A of R18 and rev B of
-R18B, made on R18's rev A.
+database. The checksum table holds the views of both revisions of R20, the
+release run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +577,7 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R18 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R20 A=build/zsu/handoff B=build/zsu_revb/handoff
 
 .. list-table:: View checksums
    :header-rows: 1
@@ -594,113 +591,113 @@ view is missing::
    * - GDS
      - ``zsu.gds``
      - A
-     - R18
-     - ``a68bf2f1b1449eddecf22153b6e57efa672a4d352adb589b9b34cca212eecd4e``
+     - R20
+     - ``fe611bfabbb36656b7158864a768823c8063908d83eea39d1f7fdecca7021df7``
    * - abstract LEF
      - ``zsu.lef``
      - A
-     - R18
+     - R20
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - A
-     - R18
-     - ``5b869d106114b8f99a3eb3e714e757724e1017af6898cef8773da6d4e3e6e086``
+     - R20
+     - ``808969a0f0f21d50622f2867eb48ff568ef02b90dc936aa3b21dabf340716cbd``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - A
-     - R18
-     - ``940e71142c805f3ca2885748655488844fcdd20a5b26bf1b9ac65dfa476ebacc``
+     - R20
+     - ``7c23d569f8fa7c5e8b73be0027dc5b947e2ac7c339743f5baa3319606739d5aa``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - A
-     - R18
-     - ``cd0c09ed55cd824f382374db4da378abad36b7e05fa1baaf66b353436e55cf8f``
+     - R20
+     - ``b33f992e3fe09d2f4094a7f2712cca98c48846c8f6409594fd9a5c7bd9555fd0``
    * - scan netlist
      - ``zsu.v``
      - A
-     - R18
-     - ``fd0c75856321f4ef32bb38a20daadc6b47e4cf3f2280622eea3eb804d22325b8``
+     - R20
+     - ``af3f90af4a34cb13cf548676b515fd5ee9a91f6bf0996b7ad2ecdacd891b6bf4``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - A
-     - R18
-     - ``f86f36ca8a2edab187dffebdfbd75b3f8b0cc1b9749c2d262b20d17f3e6b8754``
+     - R20
+     - ``656c89c46aa62adf6405ea5137b6966544d517409ca6181b06f0148c6da19988``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - A
-     - R18
-     - ``aa1561d09cd85546c0d27c9030aa9bc336d95d6b38055039d33f79d4c1ac8400``
+     - R20
+     - ``662c3cb278dd3ea07702f711700e7071e8250cf417a5373b340a58ba798e1e11``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - A
-     - R18
-     - ``742b4afe347f3f9dca14d121d855fa9e6412a8344a4f9ee5f53dc898b45e36a6``
+     - R20
+     - ``97149bc5ca11344c72a3d2986867131241adc5a1688af99562a213cb026d044b``
    * - SDC, functional
      - ``zsu_func.sdc``
      - A
-     - R18
-     - ``0f43bb4bf296412ec5c1a9f0963b1c8fed1296f83c86751c023f5546db2df6a8``
+     - R20
+     - ``f6a2b3614d959d423943e34a5175ae05684e02e82a8afaae108dc1c537367bf3``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - A
-     - R18
-     - ``6a30e8f7305f319893f9a61b1586adba425b1e51f238e7a2a892d50a8cce4fd8``
+     - R20
+     - ``cc4f83fd5c1734c7ae8f1d9fc1ea94addc7444988809da26a636592eea096b83``
    * - GDS
      - ``zsu.gds``
      - B
-     - R18
-     - ``0d021a972e9c9243912d94352ca1014fc59d094a1e648e3bc64121d8bfdfdd09``
+     - R20
+     - ``2ea547554105860cc43df44f6ef258734eb28b54883efe4113fe115a2523c619``
    * - abstract LEF
      - ``zsu.lef``
      - B
-     - R18
+     - R20
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - B
-     - R18
-     - ``9cdb8092f52129a8340049ce8d914e383a1082a3678a114fd70ecb3ce346976d``
+     - R20
+     - ``06a2532c52f3f5d2847a8d109bd9c5fd149a61ca475c6f8ed144151d940f58b8``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - B
-     - R18
-     - ``eff1ab244f29d3abfb562aa4b559a3eba09f277e044113fdce361cfddde8a61f``
+     - R20
+     - ``20879380ded244f2cee1c218222d44ec0a454f3b522f6f2936ee5b77fde1795b``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - B
-     - R18
-     - ``dbeee4ee68ad77579c5f4d4c81a3cb17e9a654d0e504e42fa9ab9358c0e7353a``
+     - R20
+     - ``12d0381c7c6558bffe9f5373917fa7e12ef4cb1398194eff89fbadcca0476795``
    * - scan netlist
      - ``zsu.v``
      - B
-     - R18
-     - ``787851497d3816a3ef9edc69c6d52fc8df0d3a28af41b091869622539d274660``
+     - R20
+     - ``6f76ee4a6900f18872b0a0810ecd4b11b7a90008aea042b06b51667e8ea965a0``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - B
-     - R18
-     - ``2abadd1ef33f47841d735505bb4b30eba8b8f9371f02572bfd43d2f92b0e07e7``
+     - R20
+     - ``ea2548b390de5a3e7b2fdb2ade60fb7a5ed4d7d8a847861dabc1e67fd19e9300``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - B
-     - R18
-     - ``2171b7f9b592cbfb4fd9bc1f08600429f20d3d6c4ed2b9fb02754c2f578e6b3c``
+     - R20
+     - ``797e3a56c8bb335366487c96bf49ebd7c79998ec62ffbd4927f076d9e227ca52``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - B
-     - R18
-     - ``364ad4dee39f2c0125727322bbe62cc6a0fae42ba5c6c94c158202c20b561797``
+     - R20
+     - ``64446a764b06821e1decc95578ef8bfc68191640a57404ae6011dfc4eb457663``
    * - SDC, functional
      - ``zsu_func.sdc``
      - B
-     - R18
-     - ``cdb120e77c774dd4a5e9ad612e2f9dd0abaeedbf7de2dfb7a4aae751291f423f``
+     - R20
+     - ``d45b909d34a39b67e26a22370a896bc13a09055df9b042109c5c2ad850e04f9d``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - B
-     - R18
-     - ``ede490ccdf3dda4b24150b49c12028bca310cb2ee359572f5e517925190c05d4``
+     - R20
+     - ``9eb8f51e325e862205e1f6bc2a586218f6f483856751640c933b64b46f01a54b``
 
 Protocol models
 ---------------

@@ -210,6 +210,28 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - 853,341
+   * - R18T
+     - 3ab4c78 (ECO only)
+     - one routed ECO round on R18's final database, trimming two bank
+       copies; not signed off
+     - 1,500 um
+     - +0.052 (ECO extraction)
+     - 0.00
+     - +0.034 (fast)
+     - 0
+     - router 0
+     - n/a
+   * - R20
+     - 3ab4c78
+     - ``make release`` from an empty build folder: release PASS, both
+       revisions signed off with every project check; release 1.0
+     - 1,500 um
+     - +0.027 (rev A), +0.029 (rev B), sign-off
+     - 0.00
+     - +0.056 (fast)
+     - 0
+     - router 0
+     - 850,435
 
 Records:
 
@@ -252,9 +274,11 @@ Records:
 * ``r18_release.rst`` (R18, R19): the release run from an empty build
   folder at daeb7cf, rev A's bank lead miss, the antenna stop of rev B and
   its fix, and rev B made again on R18's rev A.
+* ``r20_release.rst`` (R18T, R20): the bank lead trim in the routed ECO, its
+  trial on R18's database, and the release run of release 1.0 at 3ab4c78.
 
 ``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
-of R18, written by ``make final`` as build/zsu/final.png and reduced for this
+of R20, written by ``make final`` as build/zsu/final.png and reduced for this
 folder with ImageMagick (``convert final.png -resize 600x -colors 64
 routed.png``). ``clock_tree.png`` is the clock tree of R13 after the clock
 tree stage, written by ``make clock-image`` and reduced the same way.

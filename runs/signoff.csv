@@ -1,15 +1,15 @@
 name,figure,value
 zsu,bench_pairs_per_kcycle,1000
-zsu,cell_area_um2,853341
+zsu,cell_area_um2,850435
 zsu,core_area_um2,3.41789e+06
 zsu,die_area_um2,3.7446e+06
-zsu,excepted_endpoints,1442
+zsu,excepted_endpoints,1448
 zsu,exceptions,8
-zsu,hold_slack_ns,0.049604
+zsu,hold_slack_ns,0.055661
 zsu,max_delays_ns,7.5
 zsu,period_ns,7.5
-zsu,power_mw,60.2985
-zsu,setup_slack_ns,0.048483
+zsu,power_mw,59.4624
+zsu,setup_slack_ns,0.027488
 zsu,synth_cells,38047
-zsu,timed_endpoints,23819
-zsu,wire_length_um,3.39042e+06
+zsu,timed_endpoints,23818
+zsu,wire_length_um,3.36477e+06
