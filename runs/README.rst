@@ -277,6 +277,11 @@ Records:
 * ``r20_release.rst`` (R18T, R20): the bank lead trim in the routed ECO, its
   trial on R18's database, and the release run of release 1.0 at 3ab4c78.
 
+``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
+summary and spare map of R20, written by ``make revb-xor`` and ``make
+revb-spare-map`` and copied here unchanged. The versions of R8B and R13 are
+in the history of these files.
+
 ``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
 of R20, written by ``make final`` as build/zsu/final.png and reduced for this
 folder with ImageMagick (``convert final.png -resize 600x -colors 64

@@ -51,7 +51,8 @@ register has no inverted output. The tie option needed two buffers more than
 the plan's 15: one buffer per lane at the sites broke the antenna rule at
 the end of a 1 mm wire (375 against 200), and one beside the working copy
 drove 0.335 pF. One OR2 for each pair of sites, 120 um from the working
-copy, served. spare_map.png shows the groups after R8B, used ones in red.
+copy, served. spare_map.png showed the groups after R8B, used ones in red.
+It and revb_base_xor.txt now hold R20's rev B (runs/README.rst).
 
 R12: the ECO on the closing database
 ------------------------------------
