@@ -47,8 +47,10 @@ spent one round on the two bank copies of lane 0's bank 0:
      - +0.034
      - 0.148 to 0.269
 
-The later macro clocks cost SRAM input hold, so the round's hold repair put
-6 hold buffers in, and one antenna round followed the reroute. R18T ran to
+The later macro clocks cost SRAM input hold. At lane 0's bank 0 it fell to
++0.010 ns in the round's estimate, below the ECO's 0.05 ns margin, so the
+hold repair put 6 hold buffers in (``B_DIN`` pins), and the extraction after
+the reroute showed +0.034 ns. One antenna round followed the reroute. R18T ran to
 the ECO's end only: its database was not taken through the final stage or
 signed off, and R18's records stand as they were.
 
@@ -168,8 +170,8 @@ Rev B
 -----
 
 The metal-only ECO took its 31 spare cells on R20's rev A, 8 for the zero
-stop and 23 for the tie option, four of them ``sg13g2_or2_1`` drivers for
-tie sites under 0.8 ns. It routed its 132 touched nets with no router or
+stop and 23 for the tie option. The worst tie site kept 1.363 ns of rev A's
+slack by the ECO's measure, so no site needed a spare driver. It routed its 132 touched nets with no router or
 antenna violation in one pass (18 min) and left all 447,325 instances as
 they were. The TIE_FAIL flops took their reset from net9744 and net9760.
 
