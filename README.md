@@ -62,7 +62,7 @@ a hierarchy is needed.
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
 | Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
-| Utilization | 53% | 56.4% of the core, with the twelve macros, in the final layout (850,435 um2 of standard cells) | no cell added, removed, resized or moved (goals) |
+| Utilization | 53%, which set the outline at RTL freeze | the frozen outline was sized for 53.0% at placement (R7, doc/plan.rst). R20 fills 51% at floorplan and 56.4% in the final layout, after the clock tree, hold repair and diodes (cells and the twelve macros; 850,435 um2 of standard cells) | no cell added, removed, resized or moved (goals) |
 | Same-pixel loop slack | at least 1.2 ns | +2.925 ns at the loop registers, +1.363 ns projected at the worst tie site and +1.693 ns at the worst zero stop (`check-loop-slack`) | +1.102 ns through the tie option (0.521 ns of rev A's slack used), +1.796 ns through the zero stop (`make revb-paths`) |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | 2.518 ns, 0.494 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`): 2.518 ns, 0.495 ns |
 | Bank clock lead | 0 to 0.3 ns | 0.201 to 0.258 ns slow, 0.112 to 0.158 ns typical, 0.073 to 0.115 ns fast | 0.201 to 0.259 ns slow |
@@ -77,8 +77,8 @@ a hierarchy is needed.
 | Power | not limited | 59.5 mW at the typical corner, bench workload | 59.2 mW |
 | Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
-Every figure comes from `make release` at 3ab4c78 from an empty build
-folder (R20). Rev A figures come from its `make signoff` (runs/signoff.csv
+Every figure except the outline's sizing comes from `make release` at
+3ab4c78 from an empty build folder (R20). Rev A figures come from its `make signoff` (runs/signoff.csv
 holds the recorded figures) and the project checks on its database, rev B
 figures from `make signoff-revb` (runs/revb_signoff.csv), `make revb-xor`,
 `make revb-paths` and `make check-project-revb`. `make check-project-revb`
