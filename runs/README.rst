@@ -211,11 +211,12 @@ shown before any hold repair, which happens after the clock tree.
      - router 0
      - 853,341
    * - R18T
-     - 3ab4c78 (ECO only)
+     - 3ab4c78 (ECO), 5dd8a7b (sign-off)
      - one routed ECO round on R18's final database, trimming two bank
-       copies; not signed off
+       copies; sign-off passed but for the record comparison, project
+       checks passed
      - 1,500 um
-     - +0.052 (ECO extraction)
+     - +0.052 (sign-off)
      - 0.00
      - +0.034 (fast)
      - 0

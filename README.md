@@ -129,9 +129,11 @@ reuses a build folder whose inputs have not changed.
   delay buffer per round. It cannot lengthen a lead that is too short (a
   macro clocked after its capture flops), nor trim a copy whose least lead
   is under 0.15 ns. The trim has acted only in R18T, a
-  trial on R18's final database that was not signed off, where it took the
-  worst lead from 0.308 to 0.269 ns and the ECO's fast hold from +0.050 to
-  +0.034 ns. In R20 no bank copy was over, so the trim did not act.
+  trial on R18's final database, where it took the worst lead from 0.308 to
+  0.269 ns and the fast hold from +0.050 to +0.034 ns. R18T passed every
+  sign-off check except the comparison with R20's record, and every project
+  check, but it is not a release run. In R20 no bank copy was over, so the
+  trim did not act.
 - The tie-site reserve is held by path delay targets that sign-off does
   not see (flow/tie_reserve.tcl), in the clock tree stage (since c5e665d)
   and in the routed ECO. In R20 the routed wires still put lane 1's equality
