@@ -1,0 +1,52 @@
+# Wire parasitics fitted to the extraction
+
+# Scale the capacitance of each corner as sign-off does
+# The values below are fits to the kit's nominal extraction rules (coupling included, since read_spef
+# grounds it), and sign-off scales extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one. A session with one unnamed corner gets the slow scale, because it times setup there.
+set scales {}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![catch {sta::find_scene $corner} scene] && $scene ne "" && $scene ne "NULL"} {
+        dict set scales $corner $scale
+    }
+}
+if {[dict size $scales] == 0} {
+    dict set scales {} 1.12
+}
+
+# Set signal layers for global-route estimates
+# Resistance is in kohm/um and capacitance in pF/um. The fits take each net's global-route length per
+# layer, so they cover the router's detours and the Metal2 pin stubs that global routing overstates.
+# Capacitance on Metal3 to Metal5 comes from the nets of the 300 worst core_clk paths of R20, which
+# couple about 5% more than the average net, and the rest from every signal net. The kit's Metal5 value
+# (0.086 fF/um) is less than half of the extracted 0.20 fF/um, of which 0.12 fF/um is coupling between
+# the long parallel wires of the channels and the corridor. Metal1 keeps the kit's values, because no
+# signal is routed on it.
+set layers {
+    Metal1 8.54576e-3 1.0e-10
+    Metal2 0.647e-3 1.107e-4
+    Metal3 0.376e-3 1.514e-4
+    Metal4 0.424e-3 1.713e-4
+    Metal5 0.472e-3 2.031e-4
+}
+dict for {corner scale} $scales {
+    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach {layer resistance capacitance} $layers {
+        set_layer_rc {*}$option -layer $layer -resistance $resistance \
+            -capacitance [expr {$capacitance * $scale}]
+    }
+
+    # Set wires for placement estimates
+    # These fits take the Steiner length, which is 8% short of the routed signal length on average. The
+    # signal value comes from the nets of the worst paths, as above.
+    set_wire_rc {*}$option -signal -resistance 1.28e-3 -capacitance [expr {2.051e-4 * $scale}]
+    set_wire_rc {*}$option -clock -resistance 1.74e-3 -capacitance [expr {1.408e-4 * $scale}]
+}
+
+# Set vias
+# The extraction gives about 20 ohm for each signal via, ten times the kit's 2 ohm.
+foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 22.4e-3
+}
+set_layer_rc -via TopVia1 -resistance 0.4e-3
+set_layer_rc -via TopVia2 -resistance 0.22e-3
