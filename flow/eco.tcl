@@ -1,457 +1,84 @@
 # Routed database ECO
 
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set flow [file dirname [file normalize [info script]]]
-
-# Extract parasitics in a session of its own
-# extract_parasitics drops the router's patches from the database that it runs on, so it never runs in the
-# session that writes the repaired database.
-if {[info exists ::env(ZSU_ECO_EXTRACT)]} {
-    read_db $::env(ZSU_ECO_EXTRACT)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $::env(ZSU_ECO_SPEF)
-    exit 0
-}
-
 set input $::env(ZSU_ECO_INPUT)
 set output $::env(ZSU_ECO_OUTPUT)
 set work $::env(ZSU_ECO_WORK)
-set sdc [expr {[info exists ::env(ZSU_SDC)] ? $::env(ZSU_SDC) : "constraints/zsu.sdc"}]
-if {![info exists ::env(FILL_CELLS)]} {
-    error "FILL_CELLS is not set"
-}
+set threads [ord::thread_count]
 file mkdir $work
-set started [clock seconds]
+file delete -force {*}[glob -nocomplain $work/round* $work/held.txt]
 
-proc zsu_eco_log {message} {
-    puts [format "eco: %s (%d s)" $message [expr {[clock seconds] - $::started}]]
+# Run one step in an OpenROAD session of its own
+# A database cannot be read twice in one session, so each round, and the first ranking of the routed
+# database, runs apart. A step that stops with an error leaves no rank.
+proc zsu_eco_step {round base stem} {
+    set log $::work/round$round.log
+    puts "eco: round $round starts from $base, log $log"
+    set failed [catch {exec env ZSU_ECO_ROUND=$round ZSU_ECO_BASE=$base ZSU_ECO_BASE_STEM=$stem \
+        ZSU_ECO_WORK=$::work openroad -no_init -no_splash -exit -threads $::threads $::flow/eco_round.tcl \
+        > $log 2>@1} message]
+    catch {exec grep -h "^eco: " $log >@ stdout}
+    if {$failed || ![file isfile $::work/round$round.rank]} {
+        puts "eco: round $round stopped without a rank: [lindex [split $message \n] 0]"
+        return {}
+    }
+    set channel [open $::work/round$round.rank]
+    set rank [read $channel]
+    close $channel
+    return $rank
 }
 
-# Extract a database and read its parasitics at both corners
-# The kit's rules are nominal. Capacitance is scaled by the spread of the kit's other rule sets (1.12 at
-# the slow corner, 0.88 at the fast one), as sign-off extracts them.
-proc zsu_eco_parasitics {odb stem} {
-    set raw $stem.spef
-    exec env ZSU_ECO_EXTRACT=$odb ZSU_ECO_SPEF=$raw openroad -no_init -no_splash -exit \
-        -threads [ord::thread_count] $::flow/eco.tcl > $stem.log 2>@ stderr
-    if {![file isfile $raw]} {
-        error "extraction of $odb wrote no SPEF, see $stem.log"
+# Compare two ranks
+# Fewer kinds of failing check win, then the better worst slack, by at least 1 ps.
+proc zsu_eco_better {rank best} {
+    set count [llength [dict get $rank failing]]
+    set best_count [llength [dict get $best failing]]
+    if {$count != $best_count} {
+        return [expr {$count < $best_count}]
     }
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $raw > ${stem}_$corner.spef
-        read_spef -corner $corner ${stem}_$corner.spef
-    }
-    file delete $raw
-    zsu_eco_log "read parasitics of $odb"
+    return [expr {[dict get $rank worst] > [dict get $best worst] + 0.001}]
 }
 
-# Report slack and antennas
-# Setup and hold are timed with the test controls held low, as in func mode. Hold is timed again with
-# them free, as the flow's combined mode does, which covers the scan shift paths too.
-proc zsu_eco_report {when} {
-    set controls [get_ports {scan_en test_mode}]
-    set failing 0
-    set_case_analysis 0 $controls
-    foreach {check delay mode} {setup max func hold min func hold min scan} {
-        if {$mode eq "scan"} {
-            unset_case_analysis $controls
-        }
-        foreach corner {slow fast} {
-            set wns [sta::worst_slack -$delay -corner $corner]
-            set tns [sta::total_negative_slack -$delay -corner $corner]
-            puts [format "eco: %-6s %-4s %-5s %-4s wns %7.3f ns  tns %9.3f ns" $when $corner $check $mode $wns $tns]
-            if {$wns < 0} {
-                incr failing
-            }
-        }
+# Rank the routed database
+set best [zsu_eco_step 0 $input ""]
+if {$best eq ""} {
+    error "the routed database could not be ranked, see $work/round0.log"
+}
+set best_round 0
+set best_odb $input
+
+# Repair in rounds and keep the best
+# Each round repairs the best database so far on its extraction, routes, and is ranked on its own
+# extraction. A round that does not improve the rank is dropped, and the nets and cells that it changed are
+# held in the rounds after it. The ECO stops when nothing fails, after five rounds, after two dropped
+# rounds in a row, or when a round stops with an error.
+set dropped 0
+set rounds 0
+for {set round 1} {$round <= 5 && [llength [dict get $best failing]] && $dropped < 2} {incr round} {
+    set rank [zsu_eco_step $round $best_odb $work/round$best_round]
+    set rounds $round
+    if {$rank eq ""} {
+        break
     }
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
-    puts "eco: $when slew violations $slews, capacitance violations $caps"
-
-    # Write the top setup paths and the design rule misses
-    set_case_analysis 0 $controls
-    sta::redirect_file_begin $::work/paths_$when.txt
-    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-        -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 3
-    report_check_types -max_slew -max_capacitance -violators
-    sta::redirect_file_end
-    unset_case_analysis $controls
-
-    set antennas [check_antennas -report_file $::work/antennas_$when.log]
-    puts "eco: $when antenna violations $antennas"
-    return [expr {$failing + $slews + $caps + $antennas}]
+    if {[zsu_eco_better $rank $best]} {
+        set best $rank
+        set best_round $round
+        set best_odb $work/round$round.odb
+        set dropped 0
+        puts "eco: round $round kept"
+        continue
+    }
+    incr dropped
+    exec cat $work/round$round.changed >> $work/held.txt
+    puts "eco: round $round dropped, its changes held in later rounds"
 }
 
-# Load both corners
-define_corners slow fast
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set views {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
-dict for {corner view} $views {
-    lassign $view cells suffix
-    read_liberty -corner $corner $kit/lib/$cells.lib
-    foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-        read_liberty -corner $corner $srams/${macro}_$suffix.lib
-    }
+# Write the best database
+file copy -force $best_odb $output
+set failing [dict get $best failing]
+if {[llength $failing]} {
+    puts [format "eco: WARNING the best database, round %d, still fails %s (worst slack %.3f ns)" \
+        $best_round [join $failing ", "] [dict get $best worst]]
 }
-read_db $input
-source $kit/setRC.tcl
-zsu_eco_log "read $input"
-
-# Read the parasitics, then the constraints with the tree built
-# The SDC asks for the registers' mean clock arrival, so the extracted wires are read ahead of it.
-zsu_eco_parasitics $input $work/before
-set ::env(ZSU_MODE) func
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# Hold the rev B borrows to the reserve, less the margin kept for routing
-# Their path delay group counts in the setup figures below, so a late borrow alone makes the ECO run.
-source $flow/loop_reserve.tcl
-set_max_delay 6.25 -to $zsu_borrow_pins
-source $flow/tie_reserve.tcl
-zsu_tie_budget
-
-# Measure the bank leads on the extracted wires
-# The clock tree stage sets the banks on estimated wires, and in R18 the routed wires added 0.07 ns to
-# lane 0's bank 0, which then led its capture flops by 0.308 ns at the slow corner. A bank copy that leads
-# by more than lead_limit gets one more delay buffer in front of it in the next round, unless its least
-# lead would then fall below lead_floor. Arrivals are the latest of the two corners, which is the slow one.
-source $flow/clock_procs.tcl
-set lead_limit 0.28
-set lead_floor 0.03
-set lead_step 0.12
-proc zsu_eco_leads {when} {
-    set ::zsu_lead_trims {}
-    set all {}
-    foreach gate [zsu_bank_gates] {
-        set leads [zsu_bank_leads $gate]
-        if {[llength $leads] == 0} {
-            error "no capture flop found below bank gate [$gate getName]"
-        }
-        lappend all {*}$leads
-        set least [tcl::mathfunc::min {*}$leads]
-        set most [tcl::mathfunc::max {*}$leads]
-        if {$most <= $::lead_limit} continue
-        set range [format "%.3f to %.3f ns" $least $most]
-        if {$least - $::lead_step < $::lead_floor} {
-            puts "eco: $when bank gate [$gate getName] leads $range, too close to zero for another delay buffer"
-            continue
-        }
-        puts "eco: $when bank gate [$gate getName] leads $range, over $::lead_limit ns"
-        lappend ::zsu_lead_trims $gate
-    }
-    if {[llength $all] == 0} {
-        error "no bank gate found"
-    }
-    puts [format "eco: %-6s bank leads %.3f to %.3f ns (slow), %d bank gates to delay" $when \
-        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $::zsu_lead_trims]]
-    return [llength $::zsu_lead_trims]
-}
-
-set failing [expr {[zsu_eco_report before] + [zsu_eco_leads before]}]
-if {!$failing} {
-    file copy -force $input $output
-    zsu_eco_log "nothing fails, copied $input to $output"
-    exit 0
-}
-
-set block [ord::get_db_block]
-set controls [get_ports {scan_en test_mode}]
-set setup_margin [expr {[info exists ::env(ZSU_ECO_SETUP_MARGIN)] ? $::env(ZSU_ECO_SETUP_MARGIN) : 0.05}]
-set hold_margin [expr {[info exists ::env(ZSU_ECO_HOLD_MARGIN)] ? $::env(ZSU_ECO_HOLD_MARGIN) : 0.05}]
-
-# Record each cell's place and each net's pins
-proc zsu_eco_cell {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc zsu_eco_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-
-# Run a repair, and keep out of the next try each net that stops it
-# The incremental router's routes, loaded from the guides of the routed database, miss pins on some nets,
-# and a repair that builds a buffer tree on one of them stops with RSZ-0074 (release run R14 on net11573,
-# R13 round 5 on _18654_), mostly where a resize has moved a pin. The net and every cell on it are set
-# dont_touch for the rest of the round, and the repair runs again, at most ten times. Cells that were
-# dont_touch already stay so. The buffer removal ignores dont_touch there, so the setup repairs leave it out.
-set ::zsu_eco_held {}
-proc zsu_eco_repair {args} {
-    set command [lindex $args 0]
-    for {set try 1} {$try <= 10} {incr try} {
-        utl::teeStringBegin
-        set failed [catch {{*}$args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {RSZ-0074\] .* for pin '([^']+)' and net '([^']+)'} $output -> pin name]} {
-            error "$command stopped: $message"
-        }
-        set net [get_nets -quiet $name]
-        if {$net eq "" || [dict exists $::zsu_eco_held $name]} {
-            error "$command stopped again on $name at $pin: $message"
-        }
-        set cells {}
-        foreach cell [get_cells -of_objects [get_pins -of_objects $net]] {
-            if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-                lappend cells $cell
-            }
-        }
-        set_dont_touch $net
-        if {[llength $cells]} {
-            set_dont_touch $cells
-        }
-        dict set ::zsu_eco_held $name [lmap cell $cells {get_full_name $cell}]
-        zsu_eco_log "$command stopped on net $name (RSZ-0074), held with [llength $cells] cells and run again"
-    }
-    error "$command stopped ten times on RSZ-0074"
-}
-
-# Release the nets and cells held in a round
-proc zsu_eco_release {} {
-    dict for {name cells} $::zsu_eco_held {
-        unset_dont_touch [get_nets $name]
-        foreach cell $cells {
-            unset_dont_touch [get_cells $cell]
-        }
-    }
-    set ::zsu_eco_held {}
-}
-
-# Route with the flow's detailed route arguments
-set route_args {}
-if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
-    set route_args $::env(DETAILED_ROUTE_ARGS)
-} else {
-    set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-    set route_args [list -droute_end_iter $iterations -verbose 1 -drc_report_iter_step 5]
-}
-set route_args [list -output_drc $work/eco_drc.rpt -output_maze $work/maze.log {*}$route_args]
-
-# Repair, reroute and extract in rounds
-# Each round repairs on the last extraction, so a round's new nets are timed on their own routed wires in
-# the next one. Five rounds are the limit, because each costs a detailed route of 10 to 30 minutes.
-# ZSU_ECO_FIRST_ROUND restarts the count where an earlier run stopped, with that round's input.
-set last_round 5
-set round [expr {[info exists ::env(ZSU_ECO_FIRST_ROUND)] ? $::env(ZSU_ECO_FIRST_ROUND) - 1 : 0}]
-while {$failing && $round < $last_round} {
-    incr round
-
-    # Open the routing for changes
-    # The incremental router records every net that the repair below changes. The repair times its new
-    # nets with no wire at all (EST-0027): the placement and global-route estimates failed here, the first
-    # with GRT-0703 in setup repair with the incremental router open, the second with RSZ-0074 on nets
-    # whose antenna diodes came after their guides. Each round's result is therefore extracted and timed
-    # again, and the next round repairs what the new wires show.
-    remove_fillers
-    source $flow/route_setup.tcl
-    global_route -start_incremental
-
-    set cells_before {}
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [zsu_eco_cell $inst]
-    }
-    set pins_before {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set pins_before [$net getName] [zsu_eco_pins $net]
-        }
-    }
-
-    # Delay the bank copies that lead by too much
-    foreach gate $::zsu_lead_trims {
-        zsu_delay_chain eco_round${round}_bank [list [$gate findITerm CLK]] 1
-    }
-
-    # Add diodes where the routed wires break antenna rules
-    # A 30% ratio margin leaves room for the new detailed routes, which differ from the global ones.
-    set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {[check_antennas]} {
-        repair_antennas -ratio_margin 30
-    }
-
-    # Repair slew and capacitance ahead of any resize
-    # A resized cell can move its pins out of the global route cells of their nets, and repair_design,
-    # which builds a tree on every net, then stops with RSZ-0074 (R13 round 5, and the release run R14
-    # after the setup repair). It is skipped in a round that starts with no slew or capacitance miss.
-    # The rev B hook drivers are released from dont_touch for it, as before detailed routing (RSZ-3006).
-    if {$rule_misses} {
-        set kept {}
-        foreach inst [$block getInsts] {
-            if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
-                $inst setDoNotTouch 0
-                lappend kept $inst
-            }
-        }
-        zsu_eco_repair repair_design -max_wire_length 1000 -slew_margin 10 -cap_margin 10 -verbose
-        foreach inst $kept {
-            $inst setDoNotTouch 1
-        }
-    }
-
-    # Repair setup, on the extracted wires where repair_design did not run
-    # The repairs below time their new nets on placement estimates, and in R13 round 4 they took a path
-    # at -0.010 ns (extracted) for +0.081 ns and left it.
-    # Pin swaps are left out, because the wire check below sees no pin change from them and would keep
-    # the old wires.
-    set_case_analysis 0 $controls
-    if {[sta::worst_slack -max -corner slow] < 0} {
-        zsu_eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_pin_swap \
-            -skip_buffer_removal -verbose
-    }
-    unset_case_analysis $controls
-
-    # Buffer the drivers that are still over a slew or capacitance limit
-    # On a routed net repair_design only resizes (RSZ-0075), and in run R10 it left 22 slew and 8
-    # capacitance misses after a round. Each such net gets a sg13g2_buf_8 beside its driver, which takes
-    # over the long wire.
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set misses [sta::redirect_string_end]
-    set rule_nets {}
-    foreach line [split $misses \n] {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
-            set pin [get_pins -quiet $name]
-            if {$pin ne ""} {
-                dict set rule_nets [get_full_name [get_nets -of_objects $pin]] 1
-            }
-        }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set driven 0
-    foreach name [dict keys $rule_nets] {
-        if {[dict exists $::zsu_eco_held $name]} {
-            puts "eco: $name is held after RSZ-0074, left as it is"
-            continue
-        }
-        set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
-        if {[llength $drivers] != 1} {
-            puts "eco: $name has [llength $drivers] drivers, left as it is"
-            continue
-        }
-        # Place the buffer at the driving pin, not at the cell's origin
-        # An SRAM's origin lies up to 400 um from its data pins. In R13 a buffer put there for A_DOUT[31]
-        # loaded the macro with 174 fF of wire and cost 0.45 ns of setup.
-        lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x y
-        if {!$found} {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation] x y
-        }
-        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_round${round}_drive[incr driven]
-    }
-    zsu_eco_log "round $round: $driven nets over a slew or capacitance limit buffered at their driver"
-    set_case_analysis 0 $controls
-    if {[sta::worst_slack -max] < $setup_margin} {
-        zsu_eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_buffer_removal -verbose
-    }
-    unset_case_analysis $controls
-    zsu_eco_repair repair_timing -hold -hold_margin $hold_margin -verbose
-    zsu_eco_release
-    set_case_analysis 0 $controls
-    puts [format "eco: round %d repaired, estimated setup %.3f ns, hold %.3f ns (fast)" $round \
-        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-    unset_case_analysis $controls
-    zsu_eco_log "round $round repaired timing"
-
-    # Legalize new and resized cells around the unchanged ones
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [dict get $cells_before $name] eq [zsu_eco_cell $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Remove the wires of every net whose pins changed or moved
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [zsu_eco_cell $inst]} {
-            dict set moved $name 1
-        }
-    }
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins [zsu_eco_pins $net]
-        set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
-        foreach pin $pins {
-            if {$changed} break
-            set changed [dict exists $moved [lindex [split $pin /] 0]]
-        }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    zsu_eco_log "round $round: [dict size $moved] cells new or moved, wires of $rerouted nets removed"
-
-    # Route the changed nets
-    global_route -end_incremental
-    detailed_route {*}$route_args
-    zsu_eco_log "round $round detailed route done"
-
-    # Repeat antenna repair on rerouted nets
-    # Long nets can take a new path that breaks the rules again, and each round costs another detailed route.
-    set antenna_round 0
-    while {[check_antennas] && $antenna_round < 2} {
-        repair_antennas -ratio_margin 30
-        detailed_route {*}$route_args
-        incr antenna_round
-        zsu_eco_log "round $round antenna round $antenna_round routed"
-    }
-
-    # Stop on routing violations, open nets or antennas
-    set violations 0
-    if {[file isfile $work/eco_drc.rpt]} {
-        set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $work/eco_drc.rpt]]]
-    }
-    puts "eco: round $round router violations $violations"
-    if {$violations} {
-        error "detailed route left $violations violations, see $work/eco_drc.rpt"
-    }
-    if {![design_is_routed]} {
-        error "the ECO left unrouted nets"
-    }
-    # Carry antennas that two repairs left over to the next round
-    # In R13 a diode twice failed to shield a long scan-enable net that the router had moved, so the next
-    # round starts from a fresh global route and repairs it again.
-    set antennas [check_antennas -report_file $work/antennas_round$round.log]
-    if {$antennas && $round == $last_round} {
-        error "$antennas nets still break antenna rules, see $work/antennas_round$round.log"
-    }
-    if {$antennas} {
-        zsu_eco_log "round $round left $antennas antenna violations for the next round"
-    }
-
-    # Fill the rows again and connect the supplies
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    source $flow/check_supplies.tcl
-    write_db $work/round$round.odb
-    zsu_eco_log "wrote $work/round$round.odb"
-
-    # Time the written database on its own extraction
-    zsu_eco_parasitics $work/round$round.odb $work/round$round
-    zsu_tie_budget
-    set failing [expr {[zsu_eco_report round$round] + [zsu_eco_leads round$round]}]
-}
-
-file copy -force $work/round$round.odb $output
-zsu_eco_log "finished after $round rounds with $failing failing checks, wrote $output"
+puts [format "eco: finished after %d rounds, wrote round %d to %s, %d failing checks, worst slack %.3f ns" \
+    $rounds $best_round $output [llength $failing] [dict get $best worst]]
