@@ -5,6 +5,11 @@ export PLATFORM = ihp-sg13g2
 export ZSU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 export ZSU_FLOW := $(ZSU_ROOT)/flow
 export OPENROAD_EXE ?= $(shell command -v openroad)
+
+# Wire parasitics
+# Every estimate uses wire RC fitted to the extraction of a routed database (runs/r20_rc_calibration.rst)
+# in place of the platform's setRC.tcl, whose values left global-route timing 1.3 ns above the extracted.
+export LAYER_PARASITICS_FILE := $(ZSU_FLOW)/rc.tcl
 export YOSYS_EXE ?= $(shell command -v yosys)
 
 # Sources
@@ -74,6 +79,7 @@ export POST_FLOORPLAN_TCL := $(ZSU_FLOW)/scan_replace.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 0
+export PRE_RESIZE_TCL := $(ZSU_FLOW)/place_release.tcl
 export POST_RESIZE_TCL := $(ZSU_FLOW)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL := $(ZSU_FLOW)/place_insert.tcl
 export POST_DETAIL_PLACE_TCL := $(ZSU_FLOW)/place_finish.tcl

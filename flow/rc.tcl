@@ -3,7 +3,7 @@
 # Scale the capacitance of each corner as sign-off does
 # The values below are fits to the kit's nominal extraction rules (coupling included, since read_spef
 # grounds it), and sign-off scales extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
-# one. A session with one unnamed corner gets the slow scale, because it times setup there.
+# one. A session with one unnamed corner gets the scale of ::zsu_rc_corner, or the slow one.
 set scales {}
 foreach {corner scale} {slow 1.12 fast 0.88} {
     if {![catch {sta::find_scene $corner} scene] && $scene ne "" && $scene ne "NULL"} {
@@ -11,7 +11,8 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     }
 }
 if {[dict size $scales] == 0} {
-    dict set scales {} 1.12
+    set corner [expr {[info exists ::zsu_rc_corner] ? $::zsu_rc_corner : "slow"}]
+    dict set scales {} [dict get {slow 1.12 fast 0.88} $corner]
 }
 
 # Set signal layers for global-route estimates

@@ -44,7 +44,8 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
     read_liberty $srams/${macro}_$suffix.lib
 }
 read_db $::env(ZSU_ODB)
-source $kit/setRC.tcl
+set ::zsu_rc_corner $corner
+source flow/rc.tcl
 
 # Read the constraints with the tree built and estimate or read the wires
 set mode $::env(ZSU_MODE)
@@ -57,7 +58,7 @@ if {$spef ne "" && [file isfile $spef]} {
     set wires extracted
 } else {
     estimate_parasitics -placement
-    set wires estimated
+    set wires "placement estimate"
 }
 
 # Write the summary and the worst paths

@@ -8,7 +8,7 @@ read_liberty $srams/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $srams/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 puts "report: reading $::env(ZSU_ODB)"
 read_db $::env(ZSU_ODB)
-source $kit/setRC.tcl
+source flow/rc.tcl
 
 # Read the constraints of one mode and estimate wires from the placement
 set mode $::env(ZSU_MODE)
