@@ -12,12 +12,12 @@ FLOW_FLOORPLAN := $(FLOW_RESULTS)/2_floorplan.odb
 FLOW_PLACED := $(FLOW_OUT)/placed.odb
 FLOW_CTS := $(FLOW_OUT)/cts.odb
 FLOW_FINAL := $(FLOW_OUT)/final.odb
-FLOW_SETTINGS := flow/config.mk constraints/zsu.sdc
+FLOW_SETTINGS := flow/config.mk flow/rc.tcl constraints/zsu.sdc
 SYNTH_INPUTS := $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.tcl floorplan.tcl pdn.tcl \
     check_supplies.tcl scan_replace.tcl)
-PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl check_constraints.tcl place_repair.tcl \
-    place_finish.tcl)
+PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl evaluator_fanout.tcl check_constraints.tcl place_release.tcl place_repair.tcl \
+    place_finish.tcl loop_reserve.tcl tie_reserve.tcl)
 CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_procs.tcl clock_skew.tcl clock_banks.tcl \
     loop_reserve.tcl tie_reserve.tcl)
 ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
@@ -33,6 +33,8 @@ FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Stamp each stage's committed inputs by content
 # A fresh checkout gives every file a new date, so each stage depends on a stamp that is rewritten only
 # when the content of its inputs changes. A stage then reruns after a real change and not after a checkout.
+# ORFS is called through its do- targets, which skip its own date checks: its place target would otherwise
+# synthesize and floorplan again after a checkout.
 # The new sums go to a file of the shell's own, since the release runs several makes side by side.
 FLOW_STAMP = $(FLOW_OUT)/$(1).inputs
 
@@ -67,7 +69,7 @@ floorplan: $(FLOW_FLOORPLAN)
 $(FLOW_FLOORPLAN): $(FLOW_SYNTH) $(call FLOW_STAMP,floorplan)
 	@echo "flow: floorplan"
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 # Global and detailed placement
 place: $(FLOW_PLACED)
@@ -75,7 +77,7 @@ place: $(FLOW_PLACED)
 $(FLOW_PLACED): $(FLOW_FLOORPLAN) $(call FLOW_STAMP,place)
 	@echo "flow: placement"
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) place-report
 

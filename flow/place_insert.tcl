@@ -4,6 +4,9 @@
 source [file join $::env(ZSU_FLOW) spares.tcl]
 source [file join $::env(ZSU_FLOW) scan.tcl]
 
+# Build the evaluator fan-out trees
+source [file join $::env(ZSU_FLOW) evaluator_fanout.tcl]
+
 # Connect the supplies of the new cells
 source [file join $::env(ZSU_FLOW) check_supplies.tcl]
 
