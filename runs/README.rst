@@ -198,6 +198,19 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - 850,776
+   * - R17
+     - 7fedd07
+     - ``make release`` from an empty build folder in a second clone:
+       placed +0.10 ns (R14: +0.23 ns with the same netlist), ECO before
+       -1.570 ns, round 1 -0.372 ns; stopped in the ECO's second detailed
+       route
+     - 1,500 um
+     - -0.372 (ECO round 1, extracted)
+     - -2.37
+     - +0.007 (fast)
+     - 0
+     - not reached
+     - not read
    * - R18
      - daeb7cf, rev B at d7aed41
      - ``make release`` from an empty build folder: three-round ECO, rev A
@@ -233,6 +246,18 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - 850,435
+   * - R21
+     - 4eb36f3 (flow of 3ab4c78)
+     - ``make signoff`` from an empty build folder in a fresh clone:
+       five-round ECO ended worse than its fourth round, sign-off failed
+       slack and record
+     - 1,500 um
+     - -0.863 (sign-off)
+     - -7.00
+     - +0.057 (fast)
+     - not read
+     - sign-off DRC passed
+     - not read
 
 Records:
 
@@ -277,6 +302,10 @@ Records:
   its fix, and rev B made again on R18's rev A.
 * ``r20_release.rst`` (R18T, R20): the bank lead trim in the routed ECO, its
   trial on R18's database, and the release run of release 1.0 at 3ab4c78.
+* ``r20_rc_calibration.rst`` (R20): the flow's wire estimates against the
+  extraction of R20's routed database, and the fitted wire RC.
+* ``r21_clean_rebuild.rst`` (R21): the clean rebuild of release 1.0's flow
+  that failed sign-off, and its causes.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R20, written by ``make revb-xor`` and ``make
