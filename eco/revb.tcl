@@ -296,22 +296,7 @@ if {[llength $zero_hooks] == 0 || [llength $zero_hooks] != [llength $equal_hooks
 # wire, gets a spare OR2 beside its driver to drive that wire.
 set buffer_below 0.8
 set slow_stage 0.6
-proc arrival {pin} {
-    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
-proc required {pin} {
-    set required 1e30
-    foreach edge {rise fall} {
-        set slack [get_property $pin slack_max_$edge]
-        if {[string is double -strict $slack] && abs($slack) < 1e6} {
-            set required [expr {min($required, $slack + [get_property $pin arrival_max_$edge])}]
-        }
-    }
-    if {$required > 1e6} {
-        error "[get_full_name $pin] is not timed"
-    }
-    return $required
-}
+source $flow/timing_procs.tcl
 proc sta_driver {name} {
     set iterm [driver [find_net $name]]
     if {$iterm eq ""} {
@@ -324,8 +309,8 @@ foreach hook $equal_hooks {
     lassign $hook name scope sample
     set equal [sta_driver $name]
     set greater [sta_driver "${scope}greater_4\[$sample\]"]
-    set required [required $greater]
-    set reserve [expr {$required - max([arrival $equal], [arrival $greater])}]
+    set required [zsu_required $greater]
+    set reserve [expr {$required - max([zsu_latest_arrival $equal], [zsu_latest_arrival $greater])}]
     if {$reserve >= $buffer_below} {
         say [format "tie site %s: reserve %.3f ns on rev A" $name $reserve]
         continue

@@ -19,7 +19,7 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 # Database, GDS, parasitics and netlist
 revb-layout: $(REVB_FINAL)
 
-$(REVB_FINAL): $(REVB_BASE) $(REVB_BASE_SPEF) eco/revb.tcl flow/route_setup.tcl flow/final.tcl \
+$(REVB_FINAL): $(REVB_BASE) $(REVB_BASE_SPEF) eco/revb.tcl flow/route_setup.tcl flow/timing_procs.tcl flow/final.tcl \
     scripts/signoff/common.tcl constraints/zsu.sdc
 	@echo "revb: metal-only ECO on $(REVB_BASE)"
 	mkdir -p $(REVB_OUT) $(REVB_RESULTS)

@@ -17,9 +17,9 @@ SYNTH_INPUTS := $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.tcl floorplan.tcl pdn.tcl \
     check_supplies.tcl scan_replace.tcl)
 PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl evaluator_fanout.tcl check_constraints.tcl place_release.tcl place_repair.tcl \
-    place_finish.tcl loop_reserve.tcl tie_reserve.tcl)
+    place_finish.tcl loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
 CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_procs.tcl clock_skew.tcl clock_banks.tcl \
-    loop_reserve.tcl tie_reserve.tcl)
+    loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
 ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
 FINAL_INPUTS := $(addprefix flow/,final.tcl image.tcl)
 

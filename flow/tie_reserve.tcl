@@ -31,6 +31,8 @@ foreach site $::zsu_tie_sites {
     set_max_delay 6.25 -through [lindex $site 1]
 }
 
+source [file join [file dirname [info script]] timing_procs.tcl]
+
 # Hold each equality net to the required time of its greater-than net
 # The required time moves as the repair speeds up the paths after the site, so the clock tree stage sets
 # it before its setup repair and each ECO round sets it again from its own extraction.
@@ -38,18 +40,9 @@ proc zsu_tie_budget {} {
     foreach site $::zsu_tie_sites {
         lassign $site equal_pin greater_pin
         catch {unset_path_exceptions -to $equal_pin -setup}
-        set required 1e30
-        foreach edge {rise fall} {
-            set slack [get_property $greater_pin slack_max_$edge]
-            if {[string is double -strict $slack] && abs($slack) < 1e6} {
-                set required [expr {min($required, $slack + [get_property $greater_pin arrival_max_$edge])}]
-            }
-        }
-        if {$required > 1e6} {
-            error "tie reserve: [get_full_name $greater_pin] is not timed"
-        }
+        set required [zsu_required $greater_pin]
         set_max_delay $required -to $equal_pin
         puts [format "tie reserve: %s held to %.3f ns, arrives at %.3f ns" [get_full_name $equal_pin] $required \
-            [expr {max([get_property $equal_pin arrival_max_rise], [get_property $equal_pin arrival_max_fall])}]]
+            [zsu_latest_arrival $equal_pin]]
     }
 }

@@ -33,23 +33,7 @@ proc setup_slack {pin} {
     return $slack
 }
 
-proc arrival {pin} {
-    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
-
-proc required {pin} {
-    set required 1e30
-    foreach edge {rise fall} {
-        set slack [get_property $pin slack_max_$edge]
-        if {[string is double -strict $slack] && abs($slack) < 1e6} {
-            set required [expr {min($required, $slack + [get_property $pin arrival_max_$edge])}]
-        }
-    }
-    if {$required > 1e6} {
-        check::fail "[get_full_name $pin] is not timed"
-    }
-    return $required
-}
+source [file join [file dirname [info script]] .. .. flow timing_procs.tcl]
 
 proc edge_required {pin edge} {
     set slack [get_property $pin slack_max_$edge]
@@ -238,7 +222,7 @@ set assumption_misses 0
 foreach site $zero_sites {
     lassign $site net driver loads mux reach stop_load
     lassign [lindex $loads 0] required pin
-    set borrow [arrival $driver]
+    set borrow [zsu_latest_arrival $driver]
     set slew [get_property $driver slew_max]
     set slack [expr {$required - $borrow - $stop_delay}]
     check::say [format "zero stop %s: required %.3f at %s, borrow %.3f (slew %.3f, %.0f um to %s), stop %.3f\
