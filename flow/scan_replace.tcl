@@ -47,12 +47,18 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getName] eq "scan_en"} continue
     if {$net ne "NULL"} {
         $iterm disconnect
-        lappend released $net
+        lappend released [$net getName]
     }
     $iterm connect $scan_en
 }
+
+# Remove the ties in the order of their net names
+# Sorting the net handles would order them by memory address, which changes from run to run. The order
+# of removal decides which freed ids later cells and nets take, and so the order in which the placer
+# walks the design.
 set removed 0
-foreach net [lsort -unique $released] {
+foreach name [lsort -unique $released] {
+    set net [$block findNet $name]
     set loads 0
     set ties {}
     foreach iterm [$net getITerms] {
