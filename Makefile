@@ -3,7 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-NUM_CORES ?= 8
+# Pin the thread counts
+# NUM_CORES is set here and not taken from the shell, and every tool gets it: OpenROAD by -threads, OpenMP
+# code by OMP_NUM_THREADS and Yosys by YOSYS_MAX_THREADS. A tool left alone takes every core of the machine.
+NUM_CORES = 8
+export NUM_CORES
+export OMP_NUM_THREADS = $(NUM_CORES)
+export YOSYS_MAX_THREADS = $(NUM_CORES)
+
 SIGNOFF_CONFIG := signoff/zsu.toml
 SIGNOFF_FLAGS ?=
 

@@ -42,6 +42,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export ABC_AREA ?= 1
 export SYNTH_MEMORY_MAX_BITS = 2048
 
+# Drop the source locations from the netlist
+# They hold the path of the checkout, so that two clones of one commit would write different netlists.
+export SYNTH_REPEATABLE_BUILD = 1
+
 # Outline
 # The die is a 3:2 rectangle around a core of ZSU_CORE_HEIGHT with ZSU_MARGIN all round. The core corner
 # sits on the site grid (0.48 um) in x and on the row grid (3.78 um) in y, as initialize_floorplan wants,
