@@ -605,7 +605,11 @@ lassign $reads read0 read1
 set select_inputs [lmap iterm [[[driver $write_select] getInst] getITerms] \
     {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
 set read_cone [fanin_nets [pin_net $read0 D] 3]
-set decode [lsort -unique [lmap net $select_inputs {expr {$net in $read_cone ? $net : [continue]}}]]
+
+# Sort the decode nets by name
+# Net handles would sort by memory address, so the gates that join the terms would change between runs.
+set shared [lmap net $select_inputs {expr {$net in $read_cone ? [$net getName] : [continue]}}]
+set decode [lmap name [lsort -unique $shared] {$block findNet $name}]
 if {[llength $decode] < 1 || [llength $decode] > 3} {
     error "found [llength $decode] CTRL decode nets shared by the write select and read_data\[0\]"
 }
