@@ -27,8 +27,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place place-report layout-image clock-image check-floorplan check-floorplan-test cts route final \
-    stage-report clean-flow power-sources check-power-sources
+.PHONY: synth floorplan place place-report placed-dump layout-image clock-image check-floorplan check-floorplan-test \
+    cts route final stage-report clean-flow power-sources check-power-sources
 
 # Stamp each stage's committed inputs by content
 # A fresh checkout gives every file a new date, so each stage depends on a stamp that is rewritten only
@@ -88,6 +88,11 @@ place-report:
 	    ZSU_ODB=$(FLOW_PLACED) ZSU_MODE=$$mode ZSU_REPORTS=$(FLOW_OUT)/reports \
 	        $(FLOW_OPENROAD) scripts/report_timing.tcl || exit 1; \
 	done
+
+# Dump of the placed database, to compare two builds with diff
+# The .order file keeps the database order of cells and nets, in which the placers walk the design.
+placed-dump: $(FLOW_PLACED)
+	ZSU_ODB=$(FLOW_PLACED) ZSU_DUMP=$(FLOW_OUT)/placed.dump $(FLOW_OPENROAD) scripts/odb_dump.tcl
 
 # Picture of the placed layout
 layout-image: $(FLOW_PLACED)
