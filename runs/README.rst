@@ -258,6 +258,17 @@ shown before any hold repair, which happens after the clock tree.
      - not read
      - sign-off DRC passed
      - not read
+   * - R22
+     - 4eb36f3 and 0e10383
+     - ``make place`` in two clones side by side, before and after the
+       repeatability fix
+     - 1,500 um
+     - +0.10 and +0.29 before, +0.21 in both after (placed)
+     - 0.00
+     - -0.18 (placed, before repair)
+     - n/a
+     - n/a
+     - 741,396 (placed, after)
 
 Records:
 
@@ -306,6 +317,8 @@ Records:
   extraction of R20's routed database, and the fitted wire RC.
 * ``r21_clean_rebuild.rst`` (R21): the clean rebuild of release 1.0's flow
   that failed sign-off, and its causes.
+* ``r22_repeatable_placement.rst`` (R22): why two builds placed one netlist
+  differently, the fix, and the mirroring step that can still differ.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R20, written by ``make revb-xor`` and ``make

@@ -33,9 +33,11 @@ and ended `release: PASS` (runs/r20_release.rst):
   met in R20, including the bank lead (0.201 to 0.258 ns at the slow
   corner), which `signoff` does not measure.
 
-Placement does not repeat, so a rebuild at 3ab4c78 gives a database of its
-own, which must pass `make release` again. Later commits change documents
-and records only.
+Placement at 3ab4c78 does not repeat, so a rebuild there gives a database
+of its own, which must pass `make release` again. Later commits change
+documents and records, and from 2b16fcf on two clones place the netlist
+the same way but for the orientation of a rare cell (R22). That placement
+differs from R20's, so it needs a release run of its own.
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
@@ -157,17 +159,17 @@ reuses a build folder whose inputs have not changed.
   metal piece. On R18's first try it did not, in two rounds. The ECO now
   picks the spare flops' reset net so that the case is less likely, and
   still stops when a violation stays.
-- Placement does not repeat. A clean rebuild at 7fedd07 in a second clone
-  (R17, stopped in its routed ECO) placed R14's netlist with +0.10 ns of
-  estimated setup slack where R14 had +0.23 ns, R18 placed it with
-  -0.00 ns and R20 with +0.07 ns, and `make place` run again in R14's own
-  clone with the same netlist gave +0.12 ns. Both logs part at the
-  global placer's first conjugate-gradient iteration (residual 0.00209
-  against 0.00163). Two more runs of `make place NUM_CORES=1` in two clones
-  also parted there and placed with +0.24 and +0.06 ns, so one thread does
-  not cure it. A rebuild therefore gives a database of its own, which must
-  be signed off again, and its view checksums differ from those in
-  doc/integration.rst.
+- Placement repeats between clones since 2b16fcf, apart from one tool
+  step. Before it, the scan replacement removed its tie cells in an order set
+  by memory addresses, which changed the ids of later cells and nets and so
+  the global placer's order (runs/r22_repeatable_placement.rst). In R22 two
+  clones wrote the same file at every stage through placement, and a second
+  pass matched with one thread. One further pass differed in the orientation
+  of one cell, from the last `optimize_mirroring` of flow/place_finish.tcl,
+  which takes nets of equal length in an order set by memory addresses
+  inside OpenROAD. Its timing reports were the same. The clock tree and
+  later stages have not been compared between two builds, and the view
+  checksums in doc/integration.rst remain R20's.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
   r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
