@@ -11,7 +11,6 @@ source [file join $::env(ZSU_FLOW) tie_reserve.tcl]
 zsu_tie_budget
 repair_timing_helper -setup
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
