@@ -323,6 +323,25 @@ are 1,136.7 - 223.3 = 913 um apart in the trial core, plus about 400 um along
 each channel to and from the corridor. Hold is repaired at both corners in
 rev A, because rev B cannot add delay cells.
 
+The first evaluate stage starts with two wide fan-outs. Each slope bit of a
+stored plane feeds two Booth terms in each of the four sample evaluators,
+15 to 18 select gates over 400 to 900 um of the channel, and each decoded
+offset digit selects its term in 20 to 27 bit positions. Left to the
+resizer's repair, such a net becomes a serial chain of small buffers at one
+spot, which took 2.1 to 2.5 ns of the stage on a global placement and
+3.7 ns after the later repairs of one rebuild (R21). The flow therefore
+builds these nets itself right after global placement: the loads of each
+net over the kit's fanout limit are grouped by place into clusters of about
+six, each cluster gets a buffer at its centre, and the capture flop is sized
+up to drive the short trunk to them. The fan-out then takes about 1.1 ns on
+the placement estimate.
+
+Every estimate of the flow uses wire RC fitted to the extraction of a routed
+database (``flow/rc.tcl``), with the slow corner's capacitance scaled by
+1.12 as sign-off scales it. The kit's own values leave out the coupling
+between the long parallel wires of the channels and the corridor, and they
+left the global-route timing 1.3 ns above the extracted timing on R20.
+
 Revision B
 ----------
 
