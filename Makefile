@@ -6,7 +6,9 @@ SHELL := /bin/bash
 # Pin the thread counts
 # NUM_CORES is set here and not taken from the shell, and every tool gets it: OpenROAD by -threads, OpenMP
 # code by OMP_NUM_THREADS and Yosys by YOSYS_MAX_THREADS. A tool left alone takes every core of the machine.
-NUM_CORES = 8
+# Six leaves room for two builds side by side on a 15-core machine, and the release's sign-off runs take
+# the same count.
+NUM_CORES = 6
 export NUM_CORES
 export OMP_NUM_THREADS = $(NUM_CORES)
 export YOSYS_MAX_THREADS = $(NUM_CORES)

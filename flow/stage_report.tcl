@@ -28,7 +28,7 @@ proc zsu_slack_by_group {delay} {
 if {![info exists ::env(ZSU_CORNER)]} {
     foreach corner {slow fast} {
         set ::env(ZSU_CORNER) $corner
-        exec openroad -no_init -no_splash -exit -threads 8 [info script] >@ stdout 2>@ stderr
+        exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
     }
     exit 0
 }
