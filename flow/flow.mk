@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place place-report placed-dump layout-image clock-image check-floorplan check-floorplan-test \
-    cts route final stage-report clean-flow power-sources check-power-sources
+    cts route final compare-build compare-build-selftest stage-report clean-flow power-sources check-power-sources
 
 # Stamp each stage's committed inputs by content
 # A fresh checkout gives every file a new date, so each stage depends on a stamp that is rewritten only
@@ -159,6 +159,28 @@ $(FLOW_FINAL): $(FLOW_RESULTS)/5_route.odb $(call FLOW_STAMP,final)
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_OUT)/final.def
 	ZSU_ODB=$@ ZSU_OUT=$(FLOW_OUT) $(FLOW_OPENROAD) flow/final.tcl
 	ZSU_ODB=$@ ZSU_PNG=$(FLOW_OUT)/final.png QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl
+
+# Compare the final layout with another build of the same commit
+# OTHER is the other checkout. The routed DEFs must be the same file and the GDS files must match on every
+# layer. The GDS headers carry the date of writing, so the files themselves are not compared.
+compare-build: $(FLOW_FINAL)
+	@test -n "$(OTHER)" || { echo "compare-build: give OTHER, the other checkout"; exit 1; }
+	@echo "compare-build: $(FLOW_OUT) against $(OTHER)/$(FLOW_OUT)"
+	cmp $(FLOW_OUT)/final.def $(OTHER)/$(FLOW_OUT)/final.def || \
+	    { diff $(FLOW_OUT)/final.def $(OTHER)/$(FLOW_OUT)/final.def | head -20; exit 1; }
+	$(PYTHON_EXE) scripts/base_xor.py --every-layer $(FLOW_OUT)/final.gds $(OTHER)/$(FLOW_OUT)/final.gds \
+	    $(FLOW_OUT)/build_xor.txt
+	@echo "compare-build: PASS"
+
+# The every-layer comparison must fail on a copy with one cell moved by one site
+compare-build-selftest: $(FLOW_FINAL)
+	mkdir -p $(FLOW_OUT)/xor_selftest
+	$(PYTHON_EXE) tests/cases/move_cell.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/xor_selftest/moved.gds
+	! $(PYTHON_EXE) scripts/base_xor.py --every-layer $(FLOW_OUT)/final.gds $(FLOW_OUT)/xor_selftest/moved.gds \
+	    $(FLOW_OUT)/xor_selftest/build_xor.txt > $(FLOW_OUT)/xor_selftest/build_xor.log 2>&1
+	grep "^base_xor: Activ .* differs" $(FLOW_OUT)/xor_selftest/build_xor.log
+	grep "^base_xor: FAIL" $(FLOW_OUT)/xor_selftest/build_xor.log
+	@echo "compare-build: the moved cell failed the comparison as it should"
 
 # Feed points of the static IR analysis, from the power grid of the floorplan
 power-sources: $(FLOW_FLOORPLAN)

@@ -97,9 +97,11 @@ def xor_region(layout_a, top_a, layout_b, top_b, layer, datatype, threads):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: base_xor.py REV_A.gds REV_B.gds SUMMARY.txt")
-    path_a, path_b, summary_path = sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--every-layer"]
+    every_layer = len(arguments) < len(sys.argv) - 1
+    if len(arguments) != 3:
+        raise SystemExit("usage: base_xor.py [--every-layer] REV_A.gds REV_B.gds SUMMARY.txt")
+    path_a, path_b, summary_path = arguments
     threads = int(os.environ.get("BASE_XOR_THREADS", "4"))
     started = time.time()
 
@@ -127,6 +129,13 @@ def main():
     pairs = sorted({(layer, datatype) for layer in base_numbers for datatype in datatypes.get(layer, ())}
                    | {key for key in found if key[0] in base_numbers})
 
+    # Compare every layer of two builds of one revision
+    # Two builds of one commit must agree on every layer, metal, labels and unknown layers included.
+    if every_layer:
+        pairs = sorted(found)
+        names.update({layer: "layer" for layer, _ in unknown})
+        unknown = []
+
     failures = []
     rows = []
     for layer, datatype in pairs:
@@ -150,7 +159,7 @@ def main():
     for layer, datatype in unknown:
         failures.append(f"layer {layer}/{datatype} is not in the kit's table")
     skipped = sorted({f"{names[layer]} {layer}/{datatype}" for layer, datatype in found
-                      if layer in names and layer not in base_numbers})
+                      if layer in names and (layer, datatype) not in pairs})
 
     # Write the summary
     with open(summary_path, "w") as summary:
@@ -158,7 +167,7 @@ def main():
         summary.write(f"{'layer':<24} {'shapes A':>10} {'shapes B':>10} {'XOR polygons':>13} {'XOR area um2':>13}\n")
         for label, count_a, count_b, pieces, area in rows:
             summary.write(f"{label:<24} {count_a:>10} {count_b:>10} {pieces:>13} {area:>13.4f}\n")
-        summary.write(f"\nnot compared (Metal1 and above, labels, outlines): {', '.join(skipped)}\n")
+        summary.write(f"\nnot compared: {', '.join(skipped) or 'none'}\n")
         summary.write(f"result: {'FAIL' if failures else 'PASS'}\n")
         for failure in failures:
             summary.write(f"  {failure}\n")
@@ -167,7 +176,7 @@ def main():
     if failures:
         say(f"FAIL ({'; '.join(failures)})")
         return 1
-    say(f"PASS ({len(rows)} base layers match)")
+    say(f"PASS ({len(rows)} {'layers' if every_layer else 'base layers'} match)")
     return 0
 
 
