@@ -269,6 +269,17 @@ shown before any hold repair, which happens after the clock tree.
      - n/a
      - n/a
      - 741,396 (placed, after)
+   * - R23
+     - ed9f40a (routed ECO of 09a039b)
+     - trial of the changed flow in the development checkout: the routed
+       database met timing before the ECO, and the ECO ended in one round
+     - 1,500 um
+     - +0.058 before the ECO, +0.074 after it (ECO extraction)
+     - 0.00
+     - +0.014 (fast, after the ECO)
+     - 0
+     - router 0
+     - not read
 
 Records:
 
@@ -319,6 +330,9 @@ Records:
   that failed sign-off, and its causes.
 * ``r22_repeatable_placement.rst`` (R22): why two builds placed one netlist
   differently, the fix, and the mirroring step that can still differ.
+* ``r23_closure_trial.rst`` (R23): the changed flow from synthesis to the
+  routed ECO, stage by stage against R20 and R21, and the capture word's
+  fan-out before and after.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R20, written by ``make revb-xor`` and ``make

@@ -234,22 +234,31 @@ the global-route estimate 0.32 ns optimistic at the worst endpoint, so
 Metal3 to Metal5 and the placement signal wire take the fit over the 1,528
 nets of the worst paths instead.
 
-To use the values, the flow sets ``LAYER_PARASITICS_FILE`` to
-``flow/rc.tcl`` in ``flow/config.mk``. ORFS's ``load.tcl`` and ``open.tcl``
-source that file in place of the kit's ``setRC.tcl``, and the flow's
-sessions define the corners ``slow`` and ``fast``. This ORFS does not read
-``SET_RC_TCL``. The project's own ``flow/stage_report.tcl``,
-``flow/eco.tcl``, ``scripts/report_timing.tcl`` and
-``scripts/signoff/common.tcl`` source the kit's file themselves, and
-``flow/cts_finish.tcl`` sets its own clock wire (0.175 fF/um for both
-corners), which would override the clock values above in the clock tree
-stage.
+The flow loads the values through ``LAYER_PARASITICS_FILE`` in
+``flow/config.mk``. ORFS's ``load.tcl`` and ``open.tcl`` source that file
+in place of the kit's ``setRC.tcl`` (this ORFS does not read
+``SET_RC_TCL``), the placement finish hook sources it again after ORFS's
+detailed placement step, which loads the kit's file, and the stage report,
+the placed report and the routed ECO source it themselves. A session that
+times one corner without naming it gets that corner's scale from
+``::zsu_rc_corner``, or the slow one. ``flow/cts_finish.tcl`` still sets
+its own clock wire (0.175 fF/um for both corners) in the clock tree stage,
+and the project checks' fallback in ``scripts/signoff/common.tcl`` still
+uses the kit's file where it has no SPEF.
+
+Use in the flow
+---------------
+
+R23 ran the flow with these values (runs/r23_closure_trial.rst). The repair
+before detailed routing ended at +0.02 ns of setup and +0.07 ns of hold on
+the global-route estimate, and the extraction of the routed database gave
++0.058 and +0.042 ns, where R20's flow, with the kit's values, had gone
+from -0.00 and -0.02 ns to -1.563 and -0.049 ns.
 
 What was not checked
 --------------------
 
-The flow has not been run with ``rc.tcl``. It will repair before detailed
-routing the paths that it now sees failing, so its result and run time will
-differ from R20. The values come from one database, and the run on another
-build should be repeated before they are changed. The fast corner was
-compared only by its worst hold slack.
+The values come from one database, and the comparison on another build
+should be repeated before they are changed. The fast corner was compared
+only by its worst hold slack. The placement estimate, which the global
+placer's repairs use, stays 0.27 ns optimistic at the worst endpoint.

@@ -96,9 +96,17 @@ five with four, and with one more environment variable of 1,001, 5,003 or
 other database in all three runs, twice with one thread and once with four.
 The step is therefore a function of its input and of the process's memory
 layout, which the environment shifts, and not of its thread count.
-In OpenROAD's source, the mirroring keeps its net boxes in a hash map keyed
-by the nets' addresses and sorts them by HPWL with an unstable sort, so nets
+In OpenROAD's public source, which was not checked against the installed
+build, the mirroring keeps its net boxes in a hash map keyed by the nets'
+addresses and sorts them by HPWL with an unstable sort, so nets
 of equal HPWL are taken in an order set by memory addresses. The flow
 cannot set that order. A rebuild from another path can therefore still
 mirror a few cells differently, and CTS, routing and the later stages were
 not compared in this run.
+
+The flow now runs that last mirroring in an openroad session of its own on
+the freshly read 3_place.odb (flow/place_mirror.tcl, de82579). In a fresh
+session the step gave 18,228 mirrored cells in all 19 runs, with extra
+environment variables of nine sizes. Whether whole builds now repeat
+through routing is the subject of the two-clone comparison that follows
+this record.

@@ -33,11 +33,30 @@ and ended `release: PASS` (runs/r20_release.rst):
   met in R20, including the bank lead (0.201 to 0.258 ns at the slow
   corner), which `signoff` does not measure.
 
-Placement at 3ab4c78 does not repeat, so a rebuild there gives a database
-of its own, which must pass `make release` again. Later commits change
-documents and records, and from 2b16fcf on two clones place the netlist
-the same way but for the orientation of a rare cell (R22). That placement
-differs from R20's, so it needs a release run of its own.
+**A clean rebuild of release 1.0's flow is not signed off.** R21, `make
+signoff` from a fresh clone of 4eb36f3 (the flow of 3ab4c78), ended
+`SIGNOFF FAIL` on setup (-0.863 ns) and on the record comparison
+(runs/r21_clean_rebuild.rst). Release 1.0's layout stands as signed off in
+R20, but its flow does not close without luck, and its placement did not
+repeat. The flow has changed since, for release 1.0.1:
+
+- The capture and Booth digit nets of the plane evaluators are built as
+  buffer trees at their load clusters after global placement
+  (flow/evaluator_fanout.tcl).
+- Every estimate uses wire RC fitted to the extraction (flow/rc.tcl,
+  runs/r20_rc_calibration.rst), and placement holds the tie-site and borrow
+  targets.
+- The routed ECO keeps its best round and times the nets that it changes on
+  an estimate of their own wire.
+- Placement repeats between clones (runs/r22_repeatable_placement.rst), and
+  the thread count is pinned at 6 in the Makefile.
+
+With these changes the routed database of R23, before the ECO, met setup
+(+0.058 ns) and hold (+0.042 ns at the fast corner) on the ECO's
+extraction, where R20 and R21 were 1.56 and 1.45 ns short
+(runs/r23_closure_trial.rst). Release 1.0.1 is not declared: it needs the
+two-clone comparison at one commit (R24) and `make release` on that commit.
+Until then the targets table below gives release 1.0's figures (R20).
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
@@ -137,10 +156,11 @@ reuses a build folder whose inputs have not changed.
   check, but it is not a release run. In R20 no bank copy was over, so the
   trim did not act.
 - The tie-site reserve is held by path delay targets that sign-off does
-  not see (flow/tie_reserve.tcl), in the clock tree stage (since c5e665d)
-  and in the routed ECO. In R20 the routed wires still put lane 1's equality
-  net `_46845_/Y` 1.563 ns behind its target before the ECO, which spent its
-  first round on it. Placement does not know the targets.
+  not see (flow/tie_reserve.tcl), in placement (since ed9f40a), in the
+  clock tree stage and in the routed ECO. In R20 the routed wires put lane
+  1's equality net `_46845_/Y` 1.563 ns behind its target before the ECO,
+  which spent its first round on it. The global placer does not see the
+  targets, only the repairs after it.
 - The rev B ECO chooses the sites that get a spare driver by the earliest
   required time of either edge against the latest arrival of either, which
   is more cautious than `check-loop-slack` (lane 0, sample 2 of R16: 1.071
@@ -173,14 +193,21 @@ reuses a build folder whose inputs have not changed.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
   r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
-- The ECO's wire check counts no changed net after a pin swap or a resize
-  in place. The incremental router rerouted those nets in R13 and in R16's
-  fourth round (LVS and the routing check pass), but the ECO leaves pin
-  swaps out of its first repair for that reason. In R20's third round the
-  check counted no net after one pin swap and one new hold buffer. Why the
-  buffer's net was not counted has not been looked into. The ECO's own
-  routed-design check and sign-off's routing, antenna and LVS checks passed
-  on the result.
+- The routed ECO times the nets that a round changes or makes on a
+  placement estimate with the fitted wire RC. It makes the estimator the
+  parasitics source with `est::set_parasitics_src placement`, a command of
+  OpenROAD's Tcl namespace that its manual does not describe. Nets that
+  the round leaves alone keep their extracted wires.
+- The wire RC of flow/rc.tcl was fitted on one routed database (R20). At
+  single endpoints the global-route estimate still lies between 0.75 ns
+  under and 0.62 ns over the extracted slack, because coupling varies from
+  net to net (runs/r20_rc_calibration.rst).
+- The evaluator fan-out trees cover the capture and Booth digit nets only.
+  Other wide nets are still split by repair_design into serial chains of
+  small buffers. On R20's global placement, with the trees built and the
+  kit's wire RC, `load_word_valid`'s fan-out to a bank's collision flop
+  passed eight buffers in a row, 5.1 ns to the last one, and that path kept
+  +0.33 ns with ideal clocks.
 - Rev B can add no diode. Nets that rev B reroutes between distant gates
   can break the antenna rule in a later route, because the router chooses
   the layers, and rev B then takes a spare inverter's input as gate area at
