@@ -129,9 +129,22 @@ deep, but the decode gate after it (``_40162_``, a ``nor2_2``) drives a
 serial chain of two ``buf_1`` fanout buffers that repair_design built. The
 tree builder does not reach nets behind a decode gate.
 
+Project checks
+--------------
+
+R23's final stage ran, and ``make check-project`` passed on its final
+database (the flow's checks at 00651ae):
+
+::
+
+   clock_tree: slow PASS (insertion 2.424 ns, skew 0.421 ns, lead 0.175 to 0.259 ns)
+   spares: PASS (150 groups, 4.02% of cell area, 0 cells beyond 100 um, 0 groups short of scan flops)
+   loop_slack: PASS (loop registers 2.991 ns, tie sites 1.655 ns projected, zero stops 1.636 ns projected, 0 of 80 under 1.2 ns)
+   review_checks: sram_hold func fast PASS: SRAM input hold func fast: worst 0.014 ns over 592 timed pins
+   check-project: PASS
+
 What was not run
 ----------------
 
-R23's final stage and sign-off were not run to the end for this record, and
-no rev B was made on it. The same flow, with the repeatability fixes, is
-built in two clones in R24.
+``signoff`` was not run on R23, and no rev B was made on it. The same flow,
+with the repeatability fixes, is built in two clones in R24.
