@@ -280,6 +280,18 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - not read
+   * - R24
+     - 487e83d
+     - ``make final`` in two clones at different paths, side by side: every
+       database, the DEF and the netlists are the same file, and the GDS
+       XOR is empty; routed ECO in one round
+     - 1,500 um
+     - -0.013 before the ECO, +0.193 after it (ECO extraction)
+     - 0.00
+     - +0.029 (fast, after the ECO)
+     - 0
+     - router 0
+     - not read
 
 Records:
 
@@ -333,6 +345,8 @@ Records:
 * ``r23_closure_trial.rst`` (R23): the changed flow from synthesis to the
   routed ECO, stage by stage against R20 and R21, and the capture word's
   fan-out before and after.
+* ``r24_two_clone_builds.rst`` (R24): the same layout from two clones of
+  one commit, file by file.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R20, written by ``make revb-xor`` and ``make

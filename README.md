@@ -54,9 +54,13 @@ repeat. The flow has changed since, for release 1.0.1:
 With these changes the routed database of R23, before the ECO, met setup
 (+0.058 ns) and hold (+0.042 ns at the fast corner) on the ECO's
 extraction, where R20 and R21 were 1.56 and 1.45 ns short
-(runs/r23_closure_trial.rst). Release 1.0.1 is not declared: it needs the
-two-clone comparison at one commit (R24) and `make release` on that commit.
-Until then the targets table below gives release 1.0's figures (R20).
+(runs/r23_closure_trial.rst). In R24, `make final` at 487e83d in two
+clones at different paths gave the same databases, DEF and netlists, file
+for file, and a GDS XOR empty on every layer, and the routed ECO ended in
+one round in both (setup +0.193 ns, hold +0.029 ns on its extraction;
+runs/r24_two_clone_builds.rst). Release 1.0.1 is not declared until
+`make release` passes on that commit. Until then the targets table below
+gives release 1.0's figures (R20).
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
@@ -179,17 +183,18 @@ reuses a build folder whose inputs have not changed.
   metal piece. On R18's first try it did not, in two rounds. The ECO now
   picks the spare flops' reset net so that the case is less likely, and
   still stops when a violation stays.
-- Placement repeats between clones since 2b16fcf, apart from one tool
-  step. Before it, the scan replacement removed its tie cells in an order set
+- Builds repeat between clones since 487e83d at the pinned thread count.
+  Before 2b16fcf the scan replacement removed its tie cells in an order set
   by memory addresses, which changed the ids of later cells and nets and so
-  the global placer's order (runs/r22_repeatable_placement.rst). In R22 two
-  clones wrote the same file at every stage through placement, and a second
-  pass matched with one thread. One further pass differed in the orientation
-  of one cell, from the last `optimize_mirroring` of flow/place_finish.tcl,
-  which takes nets of equal length in an order set by memory addresses
-  inside OpenROAD. Its timing reports were the same. The clock tree and
-  later stages have not been compared between two builds, and the view
-  checksums in doc/integration.rst remain R20's.
+  the global placer's order (runs/r22_repeatable_placement.rst). The last
+  `optimize_mirroring` took nets of equal length in an order set by memory
+  addresses inside OpenROAD, and it moved one cell's orientation in one of
+  three builds of R22 when it ran inside the detailed placement step. It
+  now runs in an openroad session of its own (de82579). In R24 two clones
+  wrote the same file at every stage to the final DEF. Builds with
+  different thread counts were compared through placement only, and a
+  build whose environment differs in other ways than its path was not
+  compared past placement.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
   r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
