@@ -34,6 +34,12 @@ Every database and netlist of the two builds is the same file:
    * - ``final.gds``
      - XOR empty on every layer (``build_xor.txt``)
 
+The XOR compared 34 layers with their datatypes, from Activ to
+prBoundary, and found no polygon on any of them. KLayout's regions drop
+text objects, so the labels on TEXT and on the pin datatypes were counted
+but not compared; the two DEFs, which hold every pin name, are the same
+file.
+
 Both logs report the same figures at every stage, and the routed ECO ran
 the same single round in both:
 
