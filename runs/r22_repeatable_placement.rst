@@ -107,6 +107,6 @@ not compared in this run.
 The flow now runs that last mirroring in an openroad session of its own on
 the freshly read 3_place.odb (flow/place_mirror.tcl, de82579). In a fresh
 session the step gave 18,228 mirrored cells in all 19 runs, with extra
-environment variables of nine sizes. Whether whole builds now repeat
-through routing is the subject of the two-clone comparison that follows
-this record.
+environment variables of nine sizes. In R24 two clones built at
+487e83d, with that change, wrote the same file at every stage to the final
+DEF (runs/r24_two_clone_builds.rst).
