@@ -60,43 +60,44 @@ signoff: final
 	exit $$status
 
 # Rebuild both revisions, sign them off with --record and --release, and write every hand-off view
-# Once rev A's final database stands, its sign-off, its release run and rev B run side by side, each with a
-# log of its own in build/release.
+# Once rev A's final database stands, rev A and rev B run side by side, each with logs of its own in
+# build/release. Each revision's release run follows its sign-off with --record, because the release run's
+# record check compares the figures that the other run writes.
 RELEASE_LOGS := build/release
 
 release: final
 	@mkdir -p $(RELEASE_LOGS)
-	@echo "release: rev A sign-off, rev A release run and rev B side by side, logs in $(RELEASE_LOGS)"
+	@echo "release: rev A sign-off then its release run, and rev B, side by side, logs in $(RELEASE_LOGS)"
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record NUM_CORES=6 > $(RELEASE_LOGS)/reva.log 2>&1 & \
+	{ $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record NUM_CORES=6 > $(RELEASE_LOGS)/reva.log 2>&1; \
+	  echo $$? > $(RELEASE_LOGS)/reva.status; \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/zsu_release \
+	    > $(RELEASE_LOGS)/reva_release.log 2>&1; } & \
 	reva=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/zsu_release \
-	    > $(RELEASE_LOGS)/reva_release.log 2>&1 & \
-	reva_release=$$!; \
 	$(MAKE) --no-print-directory release-revb > $(RELEASE_LOGS)/revb.log 2>&1 & \
 	revb=$$!; \
-	wait $$reva || { echo "release: rev A sign-off, checks or views FAIL"; status=1; }; \
-	wait $$reva_release || { echo "release: rev A release run FAIL"; status=1; }; \
+	wait $$reva || { echo "release: rev A release run FAIL"; status=1; }; \
+	test "$$(cat $(RELEASE_LOGS)/reva.status)" = 0 || { echo "release: rev A sign-off, checks or views FAIL"; status=1; }; \
 	wait $$revb || { echo "release: rev B FAIL"; status=1; }; \
 	grep -h -E "^(SIGNOFF |check-project|check-project-revb|handoff: [0-9]+ views|base_xor: |revb_paths: |release: )" \
 	    $(RELEASE_LOGS)/reva.log $(RELEASE_LOGS)/reva_release.log $(RELEASE_LOGS)/revb.log; \
 	if [ $$status -eq 0 ]; then echo "release: PASS"; else echo "release: FAIL"; fi; \
 	exit $$status
 
-# Rev B's layout, checks and views, then its sign-off with --record and its release run side by side
+# Rev B's layout, checks and views beside its sign-off with --record, which its release run follows
 release-revb: $(REVB_FINAL) revb-synth
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-revb SIGNOFF_FLAGS=--record NUM_CORES=6 \
-	    > $(RELEASE_LOGS)/revb_signoff.log 2>&1 & \
-	record=$$!; \
-	(cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j 4 --release \
-	    --out $(CURDIR)/build/signoff/zsu_revb_release) > $(RELEASE_LOGS)/revb_release.log 2>&1 & \
-	release=$$!; \
+	{ $(MAKE) --no-print-directory signoff-revb SIGNOFF_FLAGS=--record NUM_CORES=6 \
+	    > $(RELEASE_LOGS)/revb_signoff.log 2>&1; \
+	  echo $$? > $(RELEASE_LOGS)/revb_signoff.status; \
+	  cd $(REVB_TREE) && signoff run signoff/zsu_revb.toml -j 4 --release \
+	    --out $(CURDIR)/build/signoff/zsu_revb_release > $(CURDIR)/$(RELEASE_LOGS)/revb_release.log 2>&1; } & \
+	signoff=$$!; \
 	for target in revb-xor revb-paths revb-spare-map handoff-revb check-project-revb; do \
 	    $(MAKE) --no-print-directory $$target || { echo "release: $$target FAIL"; status=1; }; \
 	done; \
-	wait $$record || { echo "release: rev B sign-off FAIL"; status=1; }; \
-	wait $$release || { echo "release: rev B release run FAIL"; status=1; }; \
+	wait $$signoff || { echo "release: rev B release run FAIL"; status=1; }; \
+	test "$$(cat $(RELEASE_LOGS)/revb_signoff.status)" = 0 || { echo "release: rev B sign-off FAIL"; status=1; }; \
 	grep -h "^SIGNOFF " $(RELEASE_LOGS)/revb_signoff.log $(RELEASE_LOGS)/revb_release.log; \
 	exit $$status
