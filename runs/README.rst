@@ -292,6 +292,18 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - not read
+   * - R25
+     - 487e83d
+     - ``make release`` on R24's first clone: rev A signed off with
+       ``--record`` and every project check passed; rev A's release run
+       failed its RTL comparison (run again)
+     - 1,500 um
+     - +0.193 (sign-off)
+     - 0.00
+     - +0.029 (fast)
+     - 0
+     - sign-off DRC passed
+     - 862,029
 
 Records:
 
@@ -345,8 +357,8 @@ Records:
 * ``r23_closure_trial.rst`` (R23): the changed flow from synthesis to the
   routed ECO, stage by stage against R20 and R21, and the capture word's
   fan-out before and after.
-* ``r24_two_clone_builds.rst`` (R24): the same layout from two clones of
-  one commit, file by file.
+* ``r24_two_clone_builds.rst`` (R24, R25): the same layout from two clones
+  of one commit, file by file, and the release run on the first clone.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R20, written by ``make revb-xor`` and ``make

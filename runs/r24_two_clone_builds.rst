@@ -92,4 +92,33 @@ layout in another clone at another path. The two clones differ in the
 length of their paths, which R22 found to move the mirroring step when it
 ran inside the detailed placement step. Both builds ran with 6 threads, and
 a build with another thread count was not compared beyond placement (R22).
-The release run on the first clone's final stage follows in the run table.
+
+R25: the release run on the first clone
+---------------------------------------
+
+``make release`` at 487e83d in the first clone reused its final stage
+(06:30). Rev A's sign-off with ``--record`` ended ``SIGNOFF PASS zsu: 29
+passed``, with setup +0.193 ns and hold +0.029 ns, 862,029 um2 of standard
+cells and 59.5 mW, and every project check passed:
+
+::
+
+   clock_tree: PASS (slow PASS: insertion 2.510 ns, skew 0.487 ns, lead 0.169 to 0.274 ns; ...)
+   spares: PASS (150 groups, 4.02% of cell area, 0 cells beyond 100 um, 0 groups short of scan flops)
+   loop_slack: PASS (loop registers 3.074 ns, tie sites 1.862 ns projected, zero stops 1.758 ns projected, 0 of 80 under 1.2 ns)
+   scan_shift: PASS (12 chains, 5397 scan flops, longest 481, 65 or more pattern bits intact on each)
+
+Rev B's base-layer XOR passed on all 8 layers, and its path check passed
+with 31 spare cells (tie option +1.442 ns, zero stop +1.869 ns).
+
+Rev A's release run, which ran beside the sign-off, ended ``SIGNOFF FAIL
+zsu (not signed off): 29 passed; failed: rtl``. Its RTL comparison left 400
+registers and the 16 macro clock pins unmatched, where the sign-off run had
+passed the same check on the same netlist (7 of 7 items, 2 of 18,962
+points on random cycles). The failing run took a second way in, reading an
+optimised copy of the RTL (``read_slang-optimised``), on which 17 RTL
+registers found no partner. During that check the machine also ran, by
+mistake, two sign-off runs and their DRC decks of an older build from
+another checkout, from 06:55 to 07:15, so a time-out of the first way is
+the likely cause, but it was not shown. The release run was started again
+alone on the same database.

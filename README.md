@@ -58,9 +58,14 @@ extraction, where R20 and R21 were 1.56 and 1.45 ns short
 clones at different paths gave the same databases, DEF and netlists, file
 for file, and a GDS XOR empty on every layer, and the routed ECO ended in
 one round in both (setup +0.193 ns, hold +0.029 ns on its extraction;
-runs/r24_two_clone_builds.rst). Release 1.0.1 is not declared until
-`make release` passes on that commit. Until then the targets table below
-gives release 1.0's figures (R20).
+runs/r24_two_clone_builds.rst). R25, `make release` on the first clone,
+signed off rev A with `--record` (SIGNOFF PASS, 29 passed: setup
++0.193 ns, hold +0.029 ns) and passed every project check, rev B's XOR and
+its path check. Rev A's release run failed its RTL comparison on the same
+netlist that the sign-off run had passed, most likely because of a time-out
+while an unrelated run loaded the machine, and it is being run again.
+Release 1.0.1 is not declared until `make release` passes on 487e83d.
+Until then the targets table below gives release 1.0's figures (R20).
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
