@@ -149,6 +149,10 @@ is signed off. The protocol models need the Debian package `rumur`.
 | `make area-by-kind` | cell area by kind after placement, clock tree and routing |
 | `make model` | the Murphi models (outside CI) |
 
+Do not dry-run these targets with `make -n`: make still runs every recipe
+line that calls `$(MAKE)`, and the release and sign-off recipes start their
+sign-off runs on such lines.
+
 Build results go to `build/`, which is not committed. Each flow stage
 depends on a stamp of its committed inputs' content, so a fresh checkout
 reuses a build folder whose inputs have not changed.
