@@ -90,8 +90,10 @@ thread count, the netlist without source paths) and the mirroring in a
 session of its own (de82579) make the committed flow rebuild the same
 layout in another clone at another path. The two clones differ in the
 length of their paths, which R22 found to move the mirroring step when it
-ran inside the detailed placement step. Both builds ran with 6 threads, and
-a build with another thread count was not compared beyond placement (R22).
+ran inside the detailed placement step. Both builds ran with 6 threads. A third
+clone, the CI run of c5ab8f1 (whose placement inputs are those of 487e83d),
+placed with 8 threads and wrote the same ``placed.odb`` as the first clone;
+past placement, no build with another thread count was compared.
 
 R25: the release run on the first clone
 ---------------------------------------

@@ -200,10 +200,10 @@ reuses a build folder whose inputs have not changed.
   addresses inside OpenROAD, and it moved one cell's orientation in one of
   three builds of R22 when it ran inside the detailed placement step. It
   now runs in an openroad session of its own (de82579). In R24 two clones
-  wrote the same file at every stage to the final DEF. Builds with
-  different thread counts were compared through placement only, and a
-  build whose environment differs in other ways than its path was not
-  compared past placement.
+  wrote the same file at every stage to the final DEF, and a CI clone
+  placed with 8 threads wrote the same placed database. Past placement,
+  builds with another thread count, or whose environment differs in other
+  ways than its path, were not compared.
 - R13's database came from an ECO that was resumed three times from its
   last written round, with the ECO script changed in between (runs/
   r13_fanout_and_reserve.rst), so the committed flow does not rebuild it.
