@@ -295,8 +295,9 @@ shown before any hold repair, which happens after the clock tree.
    * - R25
      - 487e83d
      - ``make release`` on R24's first clone: rev A signed off with
-       ``--record`` and every project check passed; rev A's release run
-       failed its RTL comparison (run again)
+       ``--record`` and every project check passed, rev B passed both
+       sign-off runs; rev A's release run failed its RTL comparison and
+       passed when run again alone
      - 1,500 um
      - +0.193 (sign-off)
      - 0.00

@@ -122,5 +122,12 @@ optimised copy of the RTL (``read_slang-optimised``), on which 17 RTL
 registers found no partner. During that check the machine also ran, by
 mistake, two sign-off runs and their DRC decks of an older build from
 another checkout, from 06:55 to 07:15, so a time-out of the first way is
-the likely cause, but it was not shown. The release run was started again
-alone on the same database.
+the likely cause, but it was not shown. Started again alone on the same
+database at 07:25, the release run passed: ``SIGNOFF PASS zsu: 30 passed``,
+with the RTL comparison at 7 of 7 items.
+
+Rev B's sign-off with ``--record`` ended ``SIGNOFF PASS zsu_revb: 29
+passed``, its release run ``SIGNOFF PASS zsu_revb: 30 passed``, and
+``check-project-revb`` passed. ``make release`` itself ends FAIL, because
+its own rev A release run failed, so release 1.0.1 waits for a ``make
+release`` that passes in one piece.

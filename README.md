@@ -61,10 +61,12 @@ one round in both (setup +0.193 ns, hold +0.029 ns on its extraction;
 runs/r24_two_clone_builds.rst). R25, `make release` on the first clone,
 signed off rev A with `--record` (SIGNOFF PASS, 29 passed: setup
 +0.193 ns, hold +0.029 ns) and passed every project check, rev B's XOR and
-its path check. Rev A's release run failed its RTL comparison on the same
-netlist that the sign-off run had passed, most likely because of a time-out
-while an unrelated run loaded the machine, and it is being run again.
-Release 1.0.1 is not declared until `make release` passes on 487e83d.
+its path check, and rev B passed both sign-off runs (29 and 30 passed).
+Rev A's release run inside `make release` failed its RTL comparison on the
+same netlist that the sign-off run had passed, most likely by a time-out
+while an unrelated run loaded the machine. Run again alone on the same
+database, it passed (SIGNOFF PASS, 30 passed). Release 1.0.1 is not
+declared until `make release` passes in one piece on 487e83d.
 Until then the targets table below gives release 1.0's figures (R20).
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
