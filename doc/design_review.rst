@@ -68,8 +68,8 @@ Plan review
      - serious
      - Logic and wire within 5.0 ns. The 1.2 ns slack is a target measured
        on the routed rev A database.
-     - ``make check-loop-slack`` on the routed database (R20: loop registers
-       +2.925 ns), rev B's path timing (``make revb-paths``) and rev B's
+     - ``make check-loop-slack`` on the routed database (R26: loop registers
+       +3.074 ns), rev B's path timing (``make revb-paths``) and rev B's
        sign-off (runs/r15_tie_reserve.rst)
    * - DR-5
      - Lane 1 evaluates the face plane one pixel to the right, so its x
@@ -100,10 +100,10 @@ Plan review
      - Hold is repaired at both corners in rev A. Banks are clocked up to
        0.3 ns ahead of the flops within the 0.6 ns skew limit, and the
        channels keep room for delay cells.
-     - hold at the slow and fast corners in the sign-off run (R20: +0.188
-       and +0.056 ns), ``make review-checks`` (R20: SRAM input hold +0.188 ns
-       slow and +0.056 ns fast) and ``make check-clock-tree`` (R20: bank
-       lead 0.201 to 0.258 ns at the slow corner)
+     - hold at the slow and fast corners in the sign-off run (R26: +0.138
+       and +0.029 ns), ``make review-checks`` (R26: SRAM input hold +0.138 ns
+       slow and +0.029 ns fast) and ``make check-clock-tree`` (R26: bank
+       lead 0.169 to 0.274 ns at the slow corner)
    * - DR-8
      - The rev B tie bit drove eight sites, its write mux, a read-back gate
        and a scan input, a fanout of 11 against the kit's 8 and about
@@ -111,9 +111,9 @@ Plan review
      - serious
      - A second spare flop takes the bit at LOAD start, and one spare
        buffer per lane drives channel 3. The change stays within 30 gates.
-     - ``make review-checks`` (the tie bit's AO21 gates within 75.4 um of
-       every site, R20), the gate count of ``eco/revb.tcl`` (23 on R20) and
-       rev B's sign-off (runs/r20_release.rst)
+     - ``make review-checks`` (the tie bit's AO21 gates within 84.0 um of
+       every site, R26), the gate count of ``eco/revb.tcl`` (23 on R26) and
+       rev B's sign-off (runs/r26_release.rst)
    * - DR-9
      - The pocket of 283 by 137 um beside each mode macro lay outside the
        100 um reach of the planned grid. A cell at (420, 5) was 218 um from
@@ -203,9 +203,9 @@ A second reading of the fixed plan found six more cases.
      - A setup reserve of 1.2 ns on the A+5 paths through the eight tie
        sites, checked on the routed database by a project script.
      - ``make check-loop-slack`` at all sixteen hook sites, failing unless
-       it finds eight of each kind (R20: tie sites +1.363 ns, each edge
+       it finds eight of each kind (R26: tie sites +1.862 ns, each edge
        projected from the greater-than net's required time; zero stops
-       +1.693 ns after one spare gate)
+       +1.758 ns after one spare gate)
    * - DR-18
      - A tile that no face touches never leaves RUN, because only a
        last-flagged beat ends it.

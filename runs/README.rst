@@ -305,6 +305,19 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - sign-off DRC passed
      - 862,029
+   * - R26
+     - 0f9a119 (layout of R24, 487e83d)
+     - ``make release`` on R24's first clone, no stage rebuilt: both
+       revisions SIGNOFF PASS with ``--record`` and ``--release``, every
+       project check, rev B's XOR and path check passed; ``release: PASS``,
+       release 1.0.1
+     - 1,500 um
+     - +0.193 (sign-off)
+     - 0.00
+     - +0.029 (fast)
+     - 0
+     - sign-off DRC passed
+     - 862,029
 
 Records:
 
@@ -360,14 +373,19 @@ Records:
   fan-out before and after.
 * ``r24_two_clone_builds.rst`` (R24, R25): the same layout from two clones
   of one commit, file by file, and the release run on the first clone.
+* ``r26_release.rst`` (R26): the release run of release 1.0.1, with R20,
+  R21 and R26 side by side.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
-summary and spare map of R20, written by ``make revb-xor`` and ``make
-revb-spare-map`` and copied here unchanged. The versions of R8B and R13 are
-in the history of these files.
+summary and spare map of R26, written by ``make revb-xor`` and ``make
+revb-spare-map`` and copied here unchanged. The versions of R8B, R13 and R20
+are in the history of these files.
 
-``placed.png`` is the placed layout of R4. ``routed.png`` is the final layout
-of R20, written by ``make final`` as build/zsu/final.png and reduced for this
-folder with ImageMagick (``convert final.png -resize 600x -colors 64
-routed.png``). ``clock_tree.png`` is the clock tree of R13 after the clock
-tree stage, written by ``make clock-image`` and reduced the same way.
+``placed.png`` is the placed layout and ``routed.png`` the final layout of
+R24's first clone, the layout of release 1.0.1 (R26). ``make final`` wrote
+the final picture as build/zsu/final.png, and ``make layout-image`` the
+placed one; both were reduced for this folder with ImageMagick (``convert
+final.png -resize 600x -colors 64 routed.png``). ``clock_tree.png`` is the
+clock tree of the same build after the clock tree stage, written by ``make
+clock-image`` and reduced the same way. ``global_route.png`` is older: it
+was committed with the record of R6 (14fbd67).

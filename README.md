@@ -8,7 +8,7 @@ pixels at a time, and the unit returns the updated counts to the hub and a
 per-sample shadow mask to the shading block. It is one flat block, `zsu`, in
 IHP SG13G2 at 133.3 MHz with twelve two-port SRAMs (two lanes of six).
 
-![Routed layout (run R20)](runs/routed.png)
+![Routed layout of release 1.0.1 (run R24, signed off in R26)](runs/routed.png)
 
 The specification is in [doc/](doc): the interface (ports, formats,
 registers, resets, revision B), the design plan with floorplan and clocking,
@@ -16,13 +16,16 @@ the review table, the protocol models and the integration notes.
 
 ## Status
 
-**Release 1.0 is commit 3ab4c78.** Run R20, `make release` at 3ab4c78 on a
-fresh clone with an empty build folder, rebuilt rev A, made rev B from it,
-and ended `release: PASS` (runs/r20_release.rst):
+**Release 1.0.1 is commit 0f9a119.** Run R26, `make release` at 0f9a119
+in the first clone of R24, signed off the rev A layout that `make final`
+built at 487e83d from an empty build folder, and rev B made on it, and
+ended `release: PASS` (runs/r26_release.rst). Between 487e83d and 0f9a119
+only the release rule of the Makefile, a comparison target and the records
+changed; R26 compared every stage's input stamp and rebuilt nothing.
 
 - Rev A ended **SIGNOFF PASS** with `--record` (29 passed) and with
-  `--release` (30 passed). Worst setup is +0.027 ns at the slow corner and
-  worst hold +0.056 ns at the fast one. Every project check passed.
+  `--release` (30 passed). Worst setup is +0.193 ns at the slow corner and
+  worst hold +0.029 ns at the fast one. Every project check passed.
 - Rev B ended **SIGNOFF PASS** with `--record` (29 passed) and with
   `--release` (30 passed). Its base-layer XOR, path check and project checks
   passed, and it uses 8 spare cells for the zero stop and 23 for the tie
@@ -30,15 +33,17 @@ and ended `release: PASS` (runs/r20_release.rst):
 - Both revisions' hand-off views were written, and their checksums are in
   doc/integration.rst.
 - The signoff/pending list is empty. Every target of the specification is
-  met in R20, including the bank lead (0.201 to 0.258 ns at the slow
+  met in R26, including the bank lead (0.169 to 0.274 ns at the slow
   corner), which `signoff` does not measure.
+- The layout repeats: in R24, `make final` at 487e83d in two clones at
+  different paths gave the same databases, DEF and netlists, file for file,
+  and a GDS XOR empty on all 34 layers (runs/r24_two_clone_builds.rst).
 
-**A clean rebuild of release 1.0's flow is not signed off.** R21, `make
-signoff` from a fresh clone of 4eb36f3 (the flow of 3ab4c78), ended
-`SIGNOFF FAIL` on setup (-0.863 ns) and on the record comparison
-(runs/r21_clean_rebuild.rst). Release 1.0's layout stands as signed off in
-R20, but its flow does not close without luck, and its placement did not
-repeat. The flow has changed since, for release 1.0.1:
+Release 1.0.1 replaces release 1.0 (commit 3ab4c78, run R20) and its rev B
+as a pair. Release 1.0's layout was signed off in R20, but a clean rebuild
+of its flow, R21 at 4eb36f3, ended `SIGNOFF FAIL` on setup (-0.863 ns)
+and on the record comparison (runs/r21_clean_rebuild.rst). The flow
+changed for release 1.0.1:
 
 - The capture and Booth digit nets of the plane evaluators are built as
   buffer trees at their load clusters after global placement
@@ -51,23 +56,14 @@ repeat. The flow has changed since, for release 1.0.1:
 - Placement repeats between clones (runs/r22_repeatable_placement.rst), and
   the thread count is pinned at 6 in the Makefile.
 
-With these changes the routed database of R23, before the ECO, met setup
-(+0.058 ns) and hold (+0.042 ns at the fast corner) on the ECO's
-extraction, where R20 and R21 were 1.56 and 1.45 ns short
-(runs/r23_closure_trial.rst). In R24, `make final` at 487e83d in two
-clones at different paths gave the same databases, DEF and netlists, file
-for file, and a GDS XOR empty on every layer, and the routed ECO ended in
-one round in both (setup +0.193 ns, hold +0.029 ns on its extraction;
-runs/r24_two_clone_builds.rst). R25, `make release` on the first clone,
-signed off rev A with `--record` (SIGNOFF PASS, 29 passed: setup
-+0.193 ns, hold +0.029 ns) and passed every project check, rev B's XOR and
-its path check, and rev B passed both sign-off runs (29 and 30 passed).
-Rev A's release run inside `make release` failed its RTL comparison on the
-same netlist that the sign-off run had passed, most likely by a time-out
-while an unrelated run loaded the machine. Run again alone on the same
-database, it passed (SIGNOFF PASS, 30 passed). Release 1.0.1 is not
-declared until `make release` passes in one piece on 487e83d.
-Until then the targets table below gives release 1.0's figures (R20).
+With these changes the routed database missed setup before the ECO by
+0.013 ns on the ECO's extraction (R24), where R20 and R21 were 1.56 and
+1.45 ns short, and the ECO ended in one round (runs/r23_closure_trial.rst,
+runs/r24_two_clone_builds.rst). R25, the first `make release` on R24's
+layout at 487e83d, ended FAIL: its rev A release run failed the RTL
+comparison on the netlist that its sign-off run had passed, while an
+unrelated run loaded the machine, and passed when run again alone. R26 is
+the release run that passed in one piece.
 
 **RTL freeze** was declared on the RTL of 51d1626. Two changes followed it,
 both for sign-off misses of R8 (597b400): each lane keeps its own copy of
@@ -78,8 +74,8 @@ from their select. The outline is frozen: a die of 2,370 by 1,580 um
 **Rev B** (the zero stop and the TIE_FAIL bit) is a patch in [eco/](eco)
 on a copy of the RTL and bench, and a metal-only ECO script on rev A's routed
 database (`make revb-layout`), with its base-layer XOR, spare map, path
-timing and sign-off configuration (signoff/zsu_revb.toml). On R20 it uses
-8 spare cells for the zero stop and 23 for the tie option.
+timing and sign-off configuration (signoff/zsu_revb.toml). In R20 and in R26 it
+uses 8 spare cells for the zero stop and 23 for the tie option.
 
 `zsu` is one flat block with no hardened partition, so sign-off times it
 whole from its own extracted parasitics, and no flat-timing script across
@@ -87,33 +83,35 @@ a hierarchy is needed.
 
 ## Targets and results
 
-| target | limit | rev A (R20) | rev B (R20) |
+| target | limit | rev A (R26) | rev B (R26) |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.027 ns slow, +1.523 ns typical, +2.147 ns fast. Shift: +4.247 ns slow | func: +0.029 ns slow, +1.523 ns typical, +2.148 ns fast. Shift: +3.846 ns slow |
-| Hold | 0 ns | +0.188 ns slow, +0.132 ns typical, +0.056 ns fast (func; shift within 1 ps) | +0.192 ns slow, +0.132 ns typical, +0.056 ns fast |
+| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.193 ns slow, +1.672 ns typical, +2.232 ns fast. Shift: +3.889 ns slow | func: +0.194 ns slow, +1.672 ns typical, +2.232 ns fast. Shift: +3.420 ns slow |
+| Hold | 0 ns | +0.138 ns slow, +0.145 ns typical, +0.029 ns fast (func; shift within 1 ps) | +0.137 ns slow, +0.146 ns typical, +0.029 ns fast |
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
 | Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
-| Utilization | 53%, which set the outline at RTL freeze | the frozen outline was sized for 53.0% at placement (R7, doc/plan.rst). R20 fills 51% at floorplan and 56.4% in the final layout, after the clock tree, hold repair and diodes (cells and the twelve macros; 850,435 um2 of standard cells) | no cell added, removed, resized or moved (goals) |
-| Same-pixel loop slack | at least 1.2 ns | +2.925 ns at the loop registers, +1.363 ns projected at the worst tie site and +1.693 ns at the worst zero stop (`check-loop-slack`) | +1.102 ns through the tie option (0.521 ns of rev A's slack used), +1.796 ns through the zero stop (`make revb-paths`) |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.518 ns, 0.494 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`): 2.518 ns, 0.495 ns |
-| Bank clock lead | 0 to 0.3 ns | 0.201 to 0.258 ns slow, 0.112 to 0.158 ns typical, 0.073 to 0.115 ns fast | 0.201 to 0.259 ns slow |
-| Clock-pin slew | 150 ps at the typical corner | 65 ps | 65 ps |
+| Utilization | 53%, which set the outline at RTL freeze | the frozen outline was sized for 53.0% at placement (R7, doc/plan.rst). R26 fills 56.75% in the final layout, after the clock tree, hold repair and diodes (cells and the twelve macros, sign-off's placement figure; 862,029 um2 of standard cells) | no cell added, removed, resized or moved (goals) |
+| Same-pixel loop slack | at least 1.2 ns | +3.074 ns at the loop registers, +1.862 ns projected at the worst tie site and +1.758 ns at the worst zero stop (`check-loop-slack`) | +1.442 ns through the tie option (0.420 ns of rev A's slack used), +1.869 ns through the zero stop (`make revb-paths`) |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.510 ns, 0.487 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`): 2.513 ns, 0.489 ns |
+| Bank clock lead | 0 to 0.3 ns | 0.169 to 0.274 ns slow, 0.086 to 0.170 ns typical, 0.053 to 0.123 ns fast | 0.171 to 0.274 ns slow |
+| Clock-pin slew | 150 ps at the typical corner | 63 ps | 63 ps |
 | Slew, capacitance, fanout | Liberty's | no miss | no miss |
-| Static IR drop | 3% | 0.065% (0.578 mV on VDD, 0.785 mV on VSS), fed at the 400 strap crossings | 0.065% |
+| Static IR drop | 3% | 0.058% (0.699 mV on VDD, 0.497 mV on VSS), fed at the 400 strap crossings | 0.058% |
 | DRC, LVS | no marker | no marker (main deck), LVS clean | no marker (main deck), LVS clean |
-| Spare cells | 3% of cell area, 100 um | 150 groups, 4.66% placed and 4.08% final, every cell within 100 um | rev A's groups; 31 cells used in rev B |
+| Spare cells | 3% of cell area, 100 um | 150 groups, 4.59% placed and 4.02% final, every cell within 100 um | rev A's groups; 31 cells used in rev B |
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
 | TopMetal2 | none drawn | no shape | no shape |
-| Power | not limited | 59.5 mW at the typical corner, bench workload | 59.2 mW |
+| Power | not limited | 59.5 mW at the typical corner, bench workload | 59.3 mW |
 | Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants); the survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
 Every figure except the outline's sizing comes from `make release` at
-3ab4c78 from an empty build folder (R20). Rev A figures come from its `make signoff` (runs/signoff.csv
-holds the recorded figures) and the project checks on its database, rev B
-figures from `make signoff-revb` (runs/revb_signoff.csv), `make revb-xor`,
-`make revb-paths` and `make check-project-revb`. `make check-project-revb`
+0f9a119 (R26) on the layout that `make final` built at 487e83d from an
+empty build folder (R24). Rev A figures come from its `make signoff`
+(runs/signoff.csv holds the recorded figures) and the project checks on
+its database, rev B figures from `make signoff-revb`
+(runs/revb_signoff.csv), `make revb-xor`, `make revb-paths` and `make
+check-project-revb`. `make check-project-revb`
 runs the project checks on rev B's layout and patched RTL: four-state
 outputs, the clock tree, clock slew, spares, TopMetal2, scan shift and the
 SRAM input hold. It leaves out the loop-slack check, whose projected reserve
@@ -168,7 +166,7 @@ reuses a build folder whose inputs have not changed.
   trial on R18's final database, where it took the worst lead from 0.308 to
   0.269 ns and the fast hold from +0.050 to +0.034 ns. R18T passed every
   sign-off check except the comparison with R20's record, and every project
-  check, but it is not a release run. In R20 no bank copy was over, so the
+  check, but it is not a release run. In R20 and R24 no bank copy was over, so the
   trim did not act.
 - The tie-site reserve is held by path delay targets that sign-off does
   not see (flow/tie_reserve.tcl), in placement (since ed9f40a), in the
@@ -180,15 +178,28 @@ reuses a build folder whose inputs have not changed.
   required time of either edge against the latest arrival of either, which
   is more cautious than `check-loop-slack` (lane 0, sample 2 of R16: 1.071
   against 1.317 ns). It then adds a driver only where a site is under
-  0.8 ns, and none was on R16, R18 or R20.
+  0.8 ns, and none was on R16, R18, R20 or R24 (R26).
 - The routed ECO holds, for the rest of a round, every net on which a
   repair stops with RSZ-0074 (a global route that misses a pin after a
   resize), and its setup repairs run without buffer removal, which ignores
-  dont_touch. No net was held in R14's second try, R16, R18 or R20.
+  dont_touch. No net was held in R14's second try, R16, R18, R20 or R24.
   repair_design runs ahead of the setup repair for the same reason.
 - `make release` has passed in one piece from an empty build folder once
-  (R20 at 3ab4c78, 3 h 17 min). The run before it, R18 at daeb7cf, ended
-  FAIL on the bank lead and on rev B's antenna stop.
+  (R20 at 3ab4c78, 3 h 17 min). Release 1.0.1's run, R26, passed in one
+  piece on a build folder whose stages R24 had built from empty at
+  487e83d (`make final`, 2 h 38 min), and took 1 h 27 min. The run before
+  it, R25 on the same layout, ended FAIL: rev A's release run, beside its
+  sign-off run and rev B's and, by mistake, two sign-off runs of another
+  checkout, failed `signoff`'s RTL comparison after it had taken a second
+  way in (an optimised read of the RTL) on a netlist that the other run had
+  passed. A time-out of the first way under that load is the likely cause,
+  but it was not shown. Run the release on an otherwise idle machine.
+- The fast hold margin of release 1.0.1 is small: +0.029 ns in R26, at
+  lane 0's depth macro 0 (`B_DIN[2]`, from
+  `u_tile_engine.load_depth_data[2]`), against +0.056 ns in R20. In R24
+  the routed ECO found +0.023 ns before its round and repaired hold to its
+  0.05 ns margin (+0.059 ns on its estimate, with 4 hold buffers), and the
+  extraction after the reroute read +0.029 ns.
 - The rev B ECO's antenna shield puts a spare inverter on a failing net near
   the failing pin, but the router decides whether it joins the failing
   metal piece. On R18's first try it did not, in two rounds. The ECO now
@@ -218,7 +229,10 @@ reuses a build folder whose inputs have not changed.
   single endpoints the global-route estimate still lies between 0.75 ns
   under and 0.62 ns over the extracted slack, because coupling varies from
   net to net (runs/r20_rc_calibration.rst).
-- The evaluator fan-out trees cover the capture and Booth digit nets only.
+- The evaluator fan-out trees cover the capture and Booth digit nets and
+  their inverted copies only. They do not reach a net behind a decode
+  gate: R23's worst block-sum path ran from a nor2 through a chain of
+  buf_1 cells.
   Other wide nets are still split by repair_design into serial chains of
   small buffers. On R20's global placement, with the trees built and the
   kit's wire RC, `load_word_valid`'s fan-out to a bank's collision flop
@@ -242,6 +256,11 @@ reuses a build folder whose inputs have not changed.
   not see. OpenSTA warns that their driver pins are not valid endpoints
   (STA-1551), but times them as internal path ends and repairs them.
 - The LANES = 1 setting is tested in RTL only. Its floorplan is not built.
+- Two pieces of code are repeated: flow/eco_round.tcl and
+  scripts/rc_compare.tcl load the Liberty views in the same way, and
+  flow/evaluator_fanout.tcl collects a cluster's members in two places.
+  They were left so that the flow files of release 1.0.1 stay those of
+  487e83d.
 - `make model` needs the Debian package `rumur` (`apt-get install rumur`),
   which the project does not install; the model runner fails with an
   install hint when it is missing.
