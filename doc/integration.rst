@@ -10,11 +10,13 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R20 come from run R20, the release run of release 1.0 from
-an empty build folder, whose routed database carries the clock trunk
-described under `Clocks`_. Both revisions of R20 passed the complete
-sign-off (``SIGNOFF PASS``) with ``--record`` and with ``--release``, and
-every project check.
+Figures marked R26 come from run R26, the release run of release 1.0.1.
+R26 signed off the final layout that R24 built at 487e83d from an empty
+build folder, whose routed database carries the clock trunk described under
+`Clocks`_, and the rev B layout that R25 made from it. Both revisions of R26
+passed the complete sign-off (``SIGNOFF PASS``) with ``--record`` and with
+``--release``, and every project check. Rev B's layers below Metal1 match
+those of rev A.
 
 Ports by edge
 -------------
@@ -70,10 +72,10 @@ driving each input and the loads listed below on each output.
 Pin map
 ~~~~~~~
 
-The table below is generated from the final database of R20 by
+The table below is generated from the final database of R26 by
 ``scripts/pin_table.tcl`` (run it with ``ZSU_ODB`` set to the database). It
-is identical to the tables of R8, R12, R13, R16 and R18, because the outline
-and the pins are frozen.
+is identical to the tables of R8, R12, R13, R16, R18 and R20, because the
+outline and the pins are frozen.
 Positions are the pin centers in um along the edge, measured from the die's
 lower left corner, so they are y values on the west and east edges and x
 values on the north and south edges. West and east pins are 1.0 by 0.2 um on
@@ -81,7 +83,7 @@ Metal3 at a 0.42 um track, and north and south pins 0.2 by 1.0 um on Metal4
 at a 0.48 um track. The bits of a bus are in order along the edge. The valid
 and ready pins of the west and east links stand among their data bits.
 
-.. list-table:: Pins of R20
+.. list-table:: Pins of R26
    :header-rows: 1
    :widths: 10 34 12 10 34
 
@@ -287,10 +289,10 @@ share with the rasterizer and shading blocks, and balance the tap so that
 their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
-against that view. ``make check-clock-tree`` measured R20 on its extracted
-final database:
+against that view. ``make check-clock-tree`` measured the extracted final
+database in R26:
 
-.. list-table:: ``core_clk`` tree in R20
+.. list-table:: ``core_clk`` tree in R26
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -299,17 +301,17 @@ final database:
      - skew
      - bank lead
    * - slow
-     - 2.518 ns
-     - 0.494 ns
-     - 0.201 to 0.258 ns
+     - 2.510 ns
+     - 0.487 ns
+     - 0.169 to 0.274 ns
    * - typical
-     - 1.595 ns
-     - 0.306 ns
-     - 0.112 to 0.158 ns
+     - 1.594 ns
+     - 0.305 ns
+     - 0.086 to 0.170 ns
    * - fast
-     - 1.092 ns
-     - 0.211 ns
-     - 0.073 to 0.115 ns
+     - 1.090 ns
+     - 0.212 ns
+     - 0.053 to 0.123 ns
 
 Every figure is within its limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
@@ -408,9 +410,10 @@ apart (the kit's TM2.bR).
 
 The specification limits the static drop to 3% per rail, and that limit is
 shared between the levels because their drops add. The block takes its drop
-from the TopMetal1 stripes down to the cells, which was 0.048% (0.578 mV) on
-VDD and 0.065% (0.785 mV) on VSS in R20. Your TopMetal2 straps and everything
-above them must stay within the rest of the chip's budget.
+from the TopMetal1 stripes down to the cells, which was 0.058% (0.699 mV) on
+VDD and 0.041% (0.497 mV) on VSS in rev A of R26, and no higher in rev B.
+Your TopMetal2 straps and everything above them must stay within the rest of
+the chip's budget.
 
 Scan
 ----
@@ -440,7 +443,7 @@ both resets high while you shift.
 The twelve chains run from ``scan_in[n]`` to ``scan_out[n]``. A chain never
 mixes clocks, and spare flops are on the chains like every other flop.
 
-.. list-table:: Chains in R20
+.. list-table:: Chains in R26
    :header-rows: 1
    :widths: 30 30 40
 
@@ -461,7 +464,8 @@ That is 5,397 scan flops. The SRAM BIST inputs are tied inactive, so the
 macros are tested only through tile load and unload.
 
 Every scan input has its own ``sg13g2_buf_2`` input buffer beside the pin
-(``scan_in_buffer0`` to ``scan_in_buffer11`` in R20), which feeds its chain.
+(``scan_in_buffer0`` to ``scan_in_buffer11`` in R26), which feeds its chain,
+on chains 1, 4, 6, 7, 8, 9 and 10 through an ``sg13g2_buf_8`` repeater.
 On ``scan_in[0]``, ``[2]``, ``[5]`` and ``[11]`` the hold repair put a delay
 cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those four
 pins see the input of the delay cell.
@@ -469,15 +473,15 @@ pins see the input of the delay cell.
 Spare cells
 -----------
 
-The block holds 150 spare groups (R20), placed so that every standard cell
+The block holds 150 spare groups (R26), placed so that every standard cell
 lies within 100 um of one. A group contains two ``sg13g2_sdfrbpq_1`` flops on
 a ``core_clk`` leaf and a scan chain, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21o_1``, two ``sg13g2_inv_1``, and the tie cells that hold their
 inputs. Spare cells are named ``spare_GROUP_ROLE``, and ``make check-spares``
 writes their map (group, cell, master, position) to
-``build/zsu/spare_cells.csv``. In R20 they take 4.08% of the standard-cell
-area.
+``build/zsu/spare_cells.csv``. In R26 they take 4.02% of the standard-cell
+area of the final database, and 4.59% at placement.
 
 A later change of the block's function is made in metal only, on the block's
 own routed database. The change disconnects the inputs of the spare cells
@@ -499,11 +503,12 @@ rev B adds them as a metal-only respin of rev A:
 Rev B does not go through the flow again. ``make revb-layout`` runs
 ``eco/revb.tcl`` on rev A's routed database, which rewires spare cells for the
 two changes as described under `Spare cells`_, and writes rev B's database,
-GDS, parasitics and netlist to ``build/zsu_revb/``. On R20 the change picks
-31 spare cells (8 for the zero stop and 23 for the tie option), as listed in
-``build/zsu_revb/revb_gates.txt``. Where rev A leaves a tie site less than
-0.8 ns, the change also takes a spare ``sg13g2_or2_1`` to drive the slow wire
-behind it (three on R15, none on R16, R18 or R20). ``make revb-xor``
+GDS, parasitics and netlist to ``build/zsu_revb/``. In the rev B layout of
+R26, which R25 made, the change uses 31 spare cells (8 for the zero stop and
+23 for the tie option), as listed in ``build/zsu_revb/revb_gates.txt``.
+Where rev A leaves a tie site less than 0.8 ns, the change also takes a
+spare ``sg13g2_or2_1`` to drive the slow wire behind it (three on R15, none
+on R16, R18, R20 or R25). ``make revb-xor``
 compares every layer below Metal1 of the two GDS files. Rev B has its own
 sign-off configuration, ``signoff/zsu_revb.toml``, which ``make signoff-revb``
 runs from a copy of the sources patched to rev B. It holds rev B's instances,
@@ -519,8 +524,11 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The checksum table holds the views of both revisions of R20, the
-release run of release 1.0.
+database. The checksum table holds the views of both revisions of R26, the
+release run of release 1.0.1. R26 wrote them from rev A's final database of
+R24 and rev B's of R25: the GDS, the scan netlist and the SPEF files are
+copies of those builds' files, and the LEF, Liberty and SDC views were
+written again in R26.
 
 .. list-table::
    :header-rows: 1
@@ -570,14 +578,15 @@ The views are made by these targets:
    * - ``make handoff-revb``
      - rev B views in ``build/zsu_revb/handoff/``
    * - ``make release``
-     - rev A rebuilt and rev B made from it, both signed off for release,
-       with the comparison and every view of both
+     - rev A built and rev B made from it (each stage only where its inputs
+       changed), both signed off for release, with the comparison and every
+       view of both
 
 The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R20 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R26 A=build/zsu/handoff B=build/zsu_revb/handoff
 
 .. list-table:: View checksums
    :header-rows: 1
@@ -591,113 +600,113 @@ view is missing::
    * - GDS
      - ``zsu.gds``
      - A
-     - R20
-     - ``fe611bfabbb36656b7158864a768823c8063908d83eea39d1f7fdecca7021df7``
+     - R26
+     - ``42b7ee1ee7f75cdc5f0cdd4e4c23366520265406cdca0118a5f91a6990d1b9dc``
    * - abstract LEF
      - ``zsu.lef``
      - A
-     - R20
+     - R26
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - A
-     - R20
-     - ``808969a0f0f21d50622f2867eb48ff568ef02b90dc936aa3b21dabf340716cbd``
+     - R26
+     - ``8feceaf9b6cce350123e13371bbfc67e804b727489e46470568918a080ddbe85``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - A
-     - R20
-     - ``7c23d569f8fa7c5e8b73be0027dc5b947e2ac7c339743f5baa3319606739d5aa``
+     - R26
+     - ``7df7c943a5e39803b68b47bdf4fde85e4f253340b30dca9400be168e1813a5c9``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - A
-     - R20
-     - ``b33f992e3fe09d2f4094a7f2712cca98c48846c8f6409594fd9a5c7bd9555fd0``
+     - R26
+     - ``cadc52e511ccb8300a32e02bf15f43728acc68db4f4e893df416d51bd4833a45``
    * - scan netlist
      - ``zsu.v``
      - A
-     - R20
-     - ``af3f90af4a34cb13cf548676b515fd5ee9a91f6bf0996b7ad2ecdacd891b6bf4``
+     - R26
+     - ``6eeb5d0349ca70f53813708d39ca950217d45d5cb7de23184f5751220d4f135f``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - A
-     - R20
-     - ``656c89c46aa62adf6405ea5137b6966544d517409ca6181b06f0148c6da19988``
+     - R26
+     - ``eec207820cb3dc1b9ee8b0bdad4c07cdbf408b7a7c9e8354895219fcc2575e64``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - A
-     - R20
-     - ``662c3cb278dd3ea07702f711700e7071e8250cf417a5373b340a58ba798e1e11``
+     - R26
+     - ``19993b0d7fec9fa848a170e82c0d812bb2a8b53c29fab66dc2942a26e278460b``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - A
-     - R20
-     - ``97149bc5ca11344c72a3d2986867131241adc5a1688af99562a213cb026d044b``
+     - R26
+     - ``551f87d01b4cb500a5532460950dbff5985b50836a60552907f36d1dad4efbff``
    * - SDC, functional
      - ``zsu_func.sdc``
      - A
-     - R20
-     - ``f6a2b3614d959d423943e34a5175ae05684e02e82a8afaae108dc1c537367bf3``
+     - R26
+     - ``109d59e3b87c037e75faf6280f5bca2e39f318ff3c9275efdb8871087045d69f``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - A
-     - R20
-     - ``cc4f83fd5c1734c7ae8f1d9fc1ea94addc7444988809da26a636592eea096b83``
+     - R26
+     - ``65768461a2aa88555c8f6e26370d9853b78bb97e5802cdb53410b746f231d206``
    * - GDS
      - ``zsu.gds``
      - B
-     - R20
-     - ``2ea547554105860cc43df44f6ef258734eb28b54883efe4113fe115a2523c619``
+     - R26
+     - ``776a49298ca5e96bf9d2486833bf6abde4f9b7872ce2563c75b251254c9a1d94``
    * - abstract LEF
      - ``zsu.lef``
      - B
-     - R20
+     - R26
      - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
    * - Liberty, slow
      - ``zsu_slow.lib``
      - B
-     - R20
-     - ``06a2532c52f3f5d2847a8d109bd9c5fd149a61ca475c6f8ed144151d940f58b8``
+     - R26
+     - ``cced24ca9171cf746dab8471145c9a469790009b8011b586f61dfc3f11fa2c8a``
    * - Liberty, typical
      - ``zsu_typ.lib``
      - B
-     - R20
-     - ``20879380ded244f2cee1c218222d44ec0a454f3b522f6f2936ee5b77fde1795b``
+     - R26
+     - ``e56f2a6c3ea936cfc467be4d4e97a0c58a20e8840896948f4bec4fffb0c2355d``
    * - Liberty, fast
      - ``zsu_fast.lib``
      - B
-     - R20
-     - ``12d0381c7c6558bffe9f5373917fa7e12ef4cb1398194eff89fbadcca0476795``
+     - R26
+     - ``02105d98f49d91f8d1e670f6bc411dfde73048e89ce6779338c0ba1cf1762fc9``
    * - scan netlist
      - ``zsu.v``
      - B
-     - R20
-     - ``6f76ee4a6900f18872b0a0810ecd4b11b7a90008aea042b06b51667e8ea965a0``
+     - R26
+     - ``1e457f7bc385c2d170885439e355327fef44a184e593b0449c41e8ed2eabc4df``
    * - SPEF, slow
      - ``zsu_slow.spef``
      - B
-     - R20
-     - ``ea2548b390de5a3e7b2fdb2ade60fb7a5ed4d7d8a847861dabc1e67fd19e9300``
+     - R26
+     - ``2cac75c65bd4974d003e50c6b3cd994dd34ee4158a8a3c93a098687c700c872f``
    * - SPEF, typical
      - ``zsu_typ.spef``
      - B
-     - R20
-     - ``797e3a56c8bb335366487c96bf49ebd7c79998ec62ffbd4927f076d9e227ca52``
+     - R26
+     - ``d91ac1cface1b3f986b744b91804e46e9a19b63e51206269f289cb20ef61bcd6``
    * - SPEF, fast
      - ``zsu_fast.spef``
      - B
-     - R20
-     - ``64446a764b06821e1decc95578ef8bfc68191640a57404ae6011dfc4eb457663``
+     - R26
+     - ``ae9ab3ca7a5aa5f7bdd8413d9e3d4dc4acd1f2c0e927bc9d3ac734eafe35e6d1``
    * - SDC, functional
      - ``zsu_func.sdc``
      - B
-     - R20
-     - ``d45b909d34a39b67e26a22370a896bc13a09055df9b042109c5c2ad850e04f9d``
+     - R26
+     - ``c38fb225ddd6400086534f3b4d8f4313ab786c13b921cb29d08506bbaff29fbc``
    * - SDC, scan shift
      - ``zsu_shift.sdc``
      - B
-     - R20
-     - ``9eb8f51e325e862205e1f6bc2a586218f6f483856751640c933b64b46f01a54b``
+     - R26
+     - ``9d62eb53015445f36cb92998b77d74f8537492343ed3d9e7a19bf4b82e9876af``
 
 Protocol models
 ---------------
