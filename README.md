@@ -19,9 +19,10 @@ the review table, the protocol models and the integration notes.
 **Release 1.0.1 is commit 0f9a119.** Run R26, `make release` at 0f9a119
 in the first clone of R24, signed off the rev A layout that `make final`
 built at 487e83d from an empty build folder (R24), and the rev B that
-R25's release run made on it, and ended `release: PASS` (runs/r26_release.rst). Between 487e83d and 0f9a119
-only the release rule of the Makefile, a comparison target and the records
-changed; R26 compared every stage's input stamp and rebuilt nothing.
+R25's release run made on it, and ended `release: PASS`
+(runs/r26_release.rst). Between 487e83d and 0f9a119 only the release rule
+of the Makefile, a comparison target and the records changed; R26 compared
+every stage's input stamp and rebuilt nothing.
 
 - Rev A ended **SIGNOFF PASS** with `--record` (29 passed) and with
   `--release` (30 passed). Worst setup is +0.193 ns at the slow corner and
