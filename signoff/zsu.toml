@@ -43,6 +43,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+# Power and area of release 1.1
+# Release 1.0.1 drew 59.5 mW on the bench workload and placed 862,029 um2 of standard cells (R26). Release 1.1
+# builds the clock tree below the taps from small buffers and lets one tie cell serve several pins.
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 790000
+
 # Static IR at the bench's sustained workload
 # The feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, are generated
 # from the floorplan into signoff/zsu_power.toml.

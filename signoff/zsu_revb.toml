@@ -33,6 +33,15 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1"]
 reason = "Rev B changes only metal and via layers of rev A's routed database, using spare cells that rev A placed. The ECO routes signals on Metal2 to Metal5, so the TopMetal1 grid and its vias stay as in rev A."
 
+# Power and area goals of rev A, which rev B keeps
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 790000
+
 [[goal]]
 figure = "cells_added"
 max = 0
