@@ -17,7 +17,7 @@ SYNTH_INPUTS := $(wildcard rtl/*.sv) design.json flow/synth.tcl $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(addprefix flow/,setup.tcl revb_hooks.tcl pins.tcl tracks.tcl floorplan.tcl pdn.tcl \
     check_supplies.tcl scan_replace.tcl)
 PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl evaluator_fanout.tcl check_constraints.tcl place_release.tcl place_repair.tcl \
-    place_finish.tcl place_mirror.tcl loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
+    place_finish.tcl place_mirror.tcl tie_merge.tcl loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
 CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_procs.tcl clock_skew.tcl clock_banks.tcl \
     loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
 ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
@@ -79,6 +79,7 @@ $(FLOW_PLACED): $(FLOW_FLOORPLAN) $(call FLOW_STAMP,place)
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	ZSU_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_OPENROAD) flow/place_mirror.tcl
+	ZSU_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_OPENROAD) flow/tie_merge.tcl
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) place-report
 
