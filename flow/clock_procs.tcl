@@ -1,13 +1,19 @@
 # Clock tree procedures
 
 # Put a chain of delay buffers in front of some clock pins of one net
-# The last stage is a sg13g2_buf_4 where it drives several flops, to keep their clock slew short.
+# Inner stages are sg13g2_buf_1, which drives the next stage beside it for about half the internal power of
+# a buf_2. The last stage is a sg13g2_buf_2, or a sg13g2_buf_4 where it drives several flops, to keep their
+# clock slew short.
 proc zsu_delay_chain {prefix inputs stages} {
     set block [ord::get_db_block]
     set upstream [[lindex $inputs 0] getNet]
     lassign [[[lindex $inputs 0] getInst] getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set size [expr {$stage == $stages - 1 && [llength $inputs] > 1 ? 4 : 2}]
+        if {$stage < $stages - 1} {
+            set size 1
+        } else {
+            set size [expr {[llength $inputs] > 1 ? 4 : 2}]
+        }
         set master [[ord::get_db] findMaster sg13g2_buf_$size]
         set name ${prefix}_[incr ::zsu_delay_count]
         set buffer [odb::dbInst_create $block $master $name]

@@ -24,11 +24,45 @@ estimate_parasitics -placement
 
 source [file join $::env(ZSU_FLOW) clock_procs.tcl]
 
+# Size a clock buffer for its own loads and wire
+# The smallest size whose slow-corner output slew stays near 0.12 ns wins. The load counts each input pin and
+# the half-perimeter of the pins' box at the clock wire's capacitance. At the slow corner buf_2 gives about
+# 3.4 ps of slew per fF, and each size up halves that.
+set ::clock_sizes {2 4 8 16}
+set ::clock_size_load {0.035 0.070 0.140 0.280}
+
+proc zsu_clock_load {iterms} {
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set cell [$iterm getInst]
+        set pin [lindex [get_lib_pins */[[$cell getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+        set load [expr {$load + [get_property $pin capacitance]}]
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    return [expr {$load + $span * 1.75e-4}]
+}
+
+proc zsu_clock_master {iterms} {
+    set load [zsu_clock_load $iterms]
+    foreach size $::clock_sizes limit $::clock_size_load {
+        if {$load <= $limit} {
+            return [[ord::get_db] findMaster sg13g2_buf_$size]
+        }
+    }
+    return [[ord::get_db] findMaster sg13g2_buf_16]
+}
+
 # Copy clock buffers that drive more than eight loads
 # Below some cloned clock gates the tree builder's root buffer drives 16 branch buffers (R12), above the
 # kit's fanout limit of 8. Each copy takes the loads on its own side of the median along the wider spread,
-# so the tree keeps its depth. The copies are sized down so that the gate above keeps its load. At full
-# size they made those groups the latest and cost 140 more delay buffers and 0.1 ns of insertion.
+# so the tree keeps its depth. The buffer and each copy are sized for their own loads and wire.
 proc zsu_split_clock_fanout {limit} {
     set block [ord::get_db_block]
     set split 0
@@ -57,26 +91,16 @@ proc zsu_split_clock_fanout {limit} {
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set points [lsort -integer -index $axis $points]
-
-        # Size the buffer and its copies to share the original input load
         set copies [expr {([llength $loads] + $limit - 1) / $limit}]
         set share [expr {([llength $loads] + $copies - 1) / $copies}]
-        regexp {sg13g2_buf_(\d+)} [$master getName] -> size
-        set fitting 1
-        foreach candidate {2 4 8 16} {
-            if {$candidate * $copies <= $size} {
-                set fitting $candidate
-            }
-        }
-        set master [[ord::get_db] findMaster sg13g2_buf_$fitting]
-        $buffer swapMaster $master
 
         # Hand each later share to a copy placed at its centre
         set upstream [[$buffer findITerm A] getNet]
         for {set copy 1} {$copy < $copies} {incr copy} {
             set group [lrange $points [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+            set group_pins [lmap point $group {lindex $point 0}]
             set name [$buffer getName]_copy$copy
-            set clone [odb::dbInst_create $block $master $name]
+            set clone [odb::dbInst_create $block [zsu_clock_master $group_pins] $name]
             set output [odb::dbNet_create $block ${name}_net]
             $output setSigType CLOCK
             if {[$net getNonDefaultRule] ne "NULL"} {
@@ -97,10 +121,34 @@ proc zsu_split_clock_fanout {limit} {
             $clone setPlacementStatus PLACED
             incr split
         }
+        set kept [lmap point [lrange $points 0 [expr {$share - 1}]] {lindex $point 0}]
+        $buffer swapMaster [zsu_clock_master $kept]
     }
     puts "zsu: $split clock buffer copies for a fanout of $limit at most"
 }
 zsu_split_clock_fanout 8
+
+# Size every tree buffer below the taps for its own loads
+# The tree builder sizes its buffers for the longest wire it characterizes, and gave buf_8 to most leaves
+# of five flops. Each buffer now takes the smallest size that drives its net.
+set resized 0
+set sizes {}
+foreach buffer [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$buffer getName]]} continue
+    set loads {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set master [zsu_clock_master $loads]
+    if {$master ne [$buffer getMaster]} {
+        $buffer swapMaster $master
+        incr resized
+    }
+    dict incr sizes [$master getName]
+}
+puts "zsu: $resized tree buffers resized, [join [lmap {name count} $sizes {list $count $name}] {, }]"
 estimate_parasitics -placement
 
 # Balance the groups below the taps, then clock the banks ahead of their flops
