@@ -56,6 +56,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/zsu || status=1; \
 	$(MAKE) --no-print-directory check-project || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -30,29 +30,7 @@ set titles {
 # scan, because that is what scan insertion added. Spare flops count whole as spares.
 set twins {sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_2}
 
-# Sort one instance by its master and the name that its flow step gave it
-proc kind_of {name master} {
-    set type [$master getType]
-    if {[$master isBlock]} { return macro }
-    if {$type eq "CORE_SPACER" || [string match FILLER_* $name]} { return fill }
-    if {$type eq "CORE_ANTENNACELL" || [string match ANTENNA_* $name]} { return antenna }
-    if {[string match spare_* $name]} { return spares }
-    if {[string match sg13g2_tie* [$master getName]]} { return tie }
-    if {[regexp {^(clkbuf|clkload|delaybuf|clksplit|clkdelay|bankdelay|clktrunk|clktap)_?} $name]} { return clock }
-    if {[regexp {_channel\d_(west|east)(_\d+)?$} $name] && [string match sg13g2_*lgcp_* [$master getName]]} { return clock }
-    if {[regexp {^hold\d+$} $name]} { return hold }
-    if {[regexp {^(fanout|wire|load_slew|max_cap|max_length|rebuffer|split|clone)\d+$} $name]} { return repair }
-    if {[regexp {^eco_round\d+_drive\d+$} $name]} { return repair }
-    if {[regexp {^(input|output)\d+$} $name]} { return ports }
-    if {[regexp {^scan_(in|out)_buffer\d+$} $name]} { return scan }
-    if {[regexp {^_\d+_$} $name] || [string match {*$*} $name] || [string match *.* $name]} { return logic }
-    return ""
-}
-
-proc area_of {master} {
-    set dbu [[$master getLib] getDbUnitsPerMicron]
-    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
+source [file join [file dirname [info script]] cell_kinds.tcl]
 
 # Add up each database
 set results {}

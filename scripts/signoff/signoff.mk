@@ -26,7 +26,8 @@ PROJECT_CHECKS := check-four-state check-clock-tree check-clock-slew check-spare
 CHECK_SELFTESTS := selftest-four-state selftest-clock-tree selftest-clock-slew selftest-spares \
     selftest-loop-slack selftest-topmetal selftest-scan-shift selftest-review-checks
 
-.PHONY: check-project check-scripts-selftest area-by-kind $(PROJECT_CHECKS) $(CHECK_SELFTESTS)
+.PHONY: check-project check-scripts-selftest area-by-kind power-breakdown power-breakdown-selftest clock-power \
+    $(PROJECT_CHECKS) $(CHECK_SELFTESTS)
 
 # Run every check and count the verdicts
 check-project:
@@ -75,6 +76,28 @@ area-by-kind:
 	@mkdir -p $(CHECKS_WORK)
 	ZSU_ODBS="placed=$(PLACED_ODB) cts=$(CTS_ODB) final=$(FINAL_ODB)" ZSU_REPORT=$(CHECKS_WORK)/area_by_kind.txt \
 	    $(CHECKS_OPENROAD) scripts/area_by_kind.tcl
+
+# Power and area by kind of cell, from sign-off's power table of the final layout
+POWER_TSV ?= build/signoff/zsu/power/instances.tsv
+POWER_ODB ?= $(FINAL_ODB)
+CLOCK_POWER_ODB ?= $(CTS_ODB)
+POWER_REPORTS ?= build/zsu/reports
+POWER_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+
+power-breakdown:
+	ZSU_POWER_TSV=$(POWER_TSV) ZSU_ODB=$(POWER_ODB) ZSU_REPORT=$(POWER_REPORTS)/power_breakdown.txt \
+	    $(POWER_OPENROAD) scripts/power_breakdown.tcl
+
+# Clock network power of a clock tree database, to compare tree designs before routing
+clock-power:
+	ZSU_ODB=$(CLOCK_POWER_ODB) ZSU_REPORT=$(POWER_REPORTS)/clock_power.txt $(POWER_OPENROAD) scripts/clock_power.tcl
+
+# A power table with a cut line, and one with a cell that the layout lacks
+power-breakdown-selftest:
+	$(call expect_failure,power_bad_line,ZSU_POWER_TSV=tests/cases/power_bad_line.tsv ZSU_ODB=$(POWER_ODB) \
+	    $(POWER_OPENROAD) scripts/power_breakdown.tcl,FAIL .line 3 of .* cannot be read)
+	$(call expect_failure,power_unknown_instance,ZSU_POWER_TSV=tests/cases/power_unknown_instance.tsv \
+	    ZSU_ODB=$(POWER_ODB) $(POWER_OPENROAD) scripts/power_breakdown.tcl,FAIL .instance clktrunk_riser_9 .* is not in the database)
 
 # No TopMetal2, and TM2.bR
 check-topmetal:
