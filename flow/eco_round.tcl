@@ -195,7 +195,11 @@ zsu_eco_leads before
 set block [ord::get_db_block]
 set controls [get_ports {scan_en test_mode}]
 set setup_margin [expr {[info exists ::env(ZSU_ECO_SETUP_MARGIN)] ? $::env(ZSU_ECO_SETUP_MARGIN) : 0.05}]
-set hold_margin [expr {[info exists ::env(ZSU_ECO_HOLD_MARGIN)] ? $::env(ZSU_ECO_HOLD_MARGIN) : 0.05}]
+
+# Repair hold to 0.08 ns on the estimate
+# The reroute after a round took 0.030 ns of hold at the SRAM inputs in R24 (+0.059 ns estimated, +0.029 ns
+# extracted), so the margin covers that loss with 0.02 ns to spare.
+set hold_margin [expr {[info exists ::env(ZSU_ECO_HOLD_MARGIN)] ? $::env(ZSU_ECO_HOLD_MARGIN) : 0.08}]
 
 # Record each cell's place and each net's pins
 proc zsu_eco_cell {inst} {
