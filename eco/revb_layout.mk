@@ -20,7 +20,7 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 revb-layout: $(REVB_FINAL)
 
 $(REVB_FINAL): $(REVB_BASE) $(REVB_BASE_SPEF) eco/revb.tcl flow/route_setup.tcl flow/timing_procs.tcl flow/final.tcl \
-    scripts/signoff/common.tcl constraints/zsu.sdc
+    flow/gds_undated.py scripts/signoff/common.tcl constraints/zsu.sdc
 	@echo "revb: metal-only ECO on $(REVB_BASE)"
 	mkdir -p $(REVB_OUT) $(REVB_RESULTS)
 	rm -f $(REVB_RESULTS)/6_* $@
@@ -30,7 +30,7 @@ $(REVB_FINAL): $(REVB_BASE) $(REVB_BASE_SPEF) eco/revb.tcl flow/route_setup.tcl 
 	cp constraints/zsu.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	@echo "revb: final database and GDS"
 	$(REVB_ORFS) do-6_report do-gds
-	cp $(REVB_RESULTS)/6_final.gds $(REVB_OUT)/final.gds
+	$(PYTHON_EXE) flow/gds_undated.py $(REVB_RESULTS)/6_final.gds $(REVB_OUT)/final.gds
 	cp $(REVB_RESULTS)/6_final.def $(REVB_OUT)/final.def
 	ZSU_ODB=$(REVB_RESULTS)/6_final.odb ZSU_OUT=$(REVB_OUT) $(REVB_OPENROAD) flow/final.tcl
 	cp $(REVB_RESULTS)/6_final.odb $@

@@ -21,7 +21,7 @@ PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl evaluator
 CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_procs.tcl clock_skew.tcl clock_banks.tcl \
     loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
 ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
-FINAL_INPUTS := $(addprefix flow/,final.tcl image.tcl)
+FINAL_INPUTS := $(addprefix flow/,final.tcl gds_undated.py image.tcl)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES)
@@ -156,21 +156,27 @@ $(FLOW_FINAL): $(FLOW_RESULTS)/5_route.odb $(call FLOW_STAMP,final)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $@
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
+	$(PYTHON_EXE) flow/gds_undated.py $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_OUT)/final.def
 	ZSU_ODB=$@ ZSU_OUT=$(FLOW_OUT) $(FLOW_OPENROAD) flow/final.tcl
 	ZSU_ODB=$@ ZSU_PNG=$(FLOW_OUT)/final.png QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl
 
 # Compare the final layout with another build of the same commit
-# OTHER is the other checkout. The routed DEFs must be the same file and the GDS files must match on every
-# layer. The GDS headers carry the date of writing, so the files themselves are not compared.
+# OTHER is the other checkout. The routed DEF, the GDS and the three SPEF files must be the same files, and
+# where the GDS files differ, an XOR on every layer shows where. A GDS or SPEF written before the flow left
+# out their dates differs in those fields alone, so compare such a build by its DEF and the XOR instead.
 compare-build: $(FLOW_FINAL)
 	@test -n "$(OTHER)" || { echo "compare-build: give OTHER, the other checkout"; exit 1; }
 	@echo "compare-build: $(FLOW_OUT) against $(OTHER)/$(FLOW_OUT)"
 	cmp $(FLOW_OUT)/final.def $(OTHER)/$(FLOW_OUT)/final.def || \
 	    { diff $(FLOW_OUT)/final.def $(OTHER)/$(FLOW_OUT)/final.def | head -20; exit 1; }
-	$(PYTHON_EXE) scripts/base_xor.py --every-layer $(FLOW_OUT)/final.gds $(OTHER)/$(FLOW_OUT)/final.gds \
-	    $(FLOW_OUT)/build_xor.txt
+	cmp $(FLOW_OUT)/final.gds $(OTHER)/$(FLOW_OUT)/final.gds || \
+	    { $(PYTHON_EXE) scripts/base_xor.py --every-layer $(FLOW_OUT)/final.gds $(OTHER)/$(FLOW_OUT)/final.gds \
+	        $(FLOW_OUT)/build_xor.txt; exit 1; }
+	for corner in slow typ fast; do \
+	    cmp $(FLOW_OUT)/final.spef_$$corner $(OTHER)/$(FLOW_OUT)/final.spef_$$corner || \
+	        { diff $(FLOW_OUT)/final.spef_$$corner $(OTHER)/$(FLOW_OUT)/final.spef_$$corner | head -20; exit 1; }; \
+	done
 	@echo "compare-build: PASS"
 
 # The every-layer comparison must fail on a copy with one cell moved by one site
