@@ -506,6 +506,17 @@ figures of the other tables in this section are those of the trial core.
 The clock tree, hold repair and antenna diodes add cell area after
 placement, so the routed design fills more of the core than 53%.
 
+The floorplan step gives every constant input a tie cell of its own, about
+7,500 in all, mostly at the ``RESET_B`` pins of flops without a reset (the
+kit has no scan flop without one) and at the constant BIST and mask inputs
+of the SRAMs. After placement ``flow/tie_merge.tcl`` lets one tie cell drive
+up to eight loads within 30 um of it and removes the rest in net name order.
+On R24's placement this removed 5,840 ties and 42,384 um\ :sup:`2`. A 30 um
+reach keeps each tie net a short local wire, 0.072 pF at most against the
+0.3 pF limit and far inside the antenna ratio. The ties of the spare groups
+and of the ports are left as they are, because rev B takes a spare input as
+free while a tie cell drives it.
+
 Macro stacks
 ~~~~~~~~~~~~
 
@@ -695,12 +706,50 @@ builder runs, and the tree builder works only below its taps:
    the gate does. Each bank gate gets one copy per channel, which drives
    that channel's four macro clock pins.
 #. The tree builder gets the six tap nets and every gated net, so it builds
-   leaves only below them.
+   leaves only below them. It builds from ``sg13g2_buf_4`` and
+   ``sg13g2_buf_8`` alone, clusters up to eight sinks within 100 um, and
+   adds no dummy loads, because the balance below does that work.
 
-``flow/cts_finish.tcl`` then delays the groups that arrive early (the
-registers under one gate, or under one tap with no gate) towards the latest
-group (``clock_skew.tcl``), and delays each bank copy so that its macros
-lead their capture registers by about 0.18 ns (``clock_banks.tcl``).
+``flow/cts_finish.tcl`` then sizes every buffer below the taps for its own
+net. Left to choose, the tree builder gave ``sg13g2_buf_16`` to nearly every
+buffer, each driving one to eight sinks, and that tree drew 21.7 of the
+block's 59.5 mW in release 1.0.1 (R26). The load of a net is its pins'
+capacitance plus its half-perimeter at 0.175 fF/um, and the buffer is the
+smallest whose slow-corner output slew stays near 0.12 ns, under the clock
+slew limit of 0.15 ns with room for the routed wire:
+
+.. list-table:: Clock buffer sizes below the taps
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - cell
+     - largest load
+     - typical net
+   * - ``sg13g2_buf_2``
+     - 35 fF
+     - a leaf of up to eight flops (3 fF each) and 60 um of wire
+   * - ``sg13g2_buf_4``
+     - 70 fF
+     - a leaf with a long wire, or eight branch buffers close by
+   * - ``sg13g2_buf_8``
+     - 140 fF
+     - a branch that runs several hundred um
+   * - ``sg13g2_buf_16``
+     - 280 fF
+     - the longest branches
+
+At the slow corner ``sg13g2_buf_2`` gives about 3.4 ps of slew per fF of
+load, and each larger size halves that. The split of a buffer with more
+than eight loads sizes the buffer and each copy the same way, for its own
+share of the loads.
+
+The script then delays the groups that arrive early (the registers under one
+gate, or under one tap with no gate) towards the latest group
+(``clock_skew.tcl``), and delays each bank copy so that its macros lead their
+capture registers by about 0.18 ns (``clock_banks.tcl``). A delay chain is
+built from ``sg13g2_buf_1`` stages, which draw about half the internal power
+of a ``sg13g2_buf_2`` for the same 0.1 ns, and ends in a ``sg13g2_buf_2``, or
+a ``sg13g2_buf_4`` where it drives several flops.
 
 These steps estimate clock wires at 1.47 ohm/um and 0.175 fF/um, the mix of
 layers that the routed clock nets use, because the platform's Metal2 figures

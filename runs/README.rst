@@ -319,6 +319,9 @@ shown before any hold repair, which happens after the clock tree.
      - sign-off DRC passed
      - 862,029
 
+``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
+R26) from these runs, and gives the open items of the README in full.
+
 Records:
 
 * ``r1_synthesis.rst`` (R1): cell counts for both lane settings and the
