@@ -235,3 +235,76 @@ A second reading of the fixed plan found six more cases.
      - Explicit pixels are always split and written with SPLIT = 1. One
        loaded with SPLIT = 0 sets STATUS.LOAD_ERR and is taken as split.
      - ``+test=compression``
+
+Clock tree of release 1.1
+-------------------------
+
+The clock plan of release 1.1 (tree buffers below the taps sized for their
+own nets, no dummy loads, one tie cell for up to eight loads, and a hold
+margin of 0.08 ns in the routed ECO) was reviewed apart from its writing. The review
+worked its cases on a trial clock tree database, R24's placement with the
+first version of the new tree, at the slow corner on the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CR-1
+     - The first sizing counted only the box of a buffer's loads at
+       0.175 fF/um, without the wire from the buffer to them. A
+       ``sg13g2_buf_2`` whose five flops lay 150 um away drove about 83 fF
+       and gave 0.272 ns of slew at their clock pins. 741 of 5,421 register
+       and macro clock pins were over 0.15 ns at the slow corner, and 29
+       over sign-off's 150 ps at the typical corner.
+     - serious
+     - The box takes in the buffer, and with the wires estimated every tree
+       and delay buffer whose output or load pins see more than 0.12 ns at
+       the slow corner goes up one size until none does, once after the
+       first guess and again after the last fanout split.
+     - The clock tree stage's report of the slowest clock pin (0.120 ns in
+       the trial), and sign-off's clock-pin slew check on the routed
+       database
+   * - CR-2
+     - The plan named a clock slew limit of 0.15 ns that the SDC does not
+       hold, so ``make check-clock-slew`` passes with "no clock-path limit".
+     - lesser
+     - The plan now names sign-off's limit (150 ps at the clock pins at the
+       typical corner) and the flow's own target of 0.12 ns at the slow
+       corner. No clock-path limit went into the SDC, because the flow's
+       repair would then act on the clock nets after the balance.
+     - Sign-off's clock-pin slew check
+   * - CR-3
+     - The latest sink arrived at 2.831 ns on the flow's estimate, and at
+       3.019 ns with the routed clock wire's capacitance, over the 3.0 ns
+       limit. Undersized leaves spread the flops of a group, and the balance
+       aimed every group at the latest one.
+     - serious
+     - CR-1's sizing shortens the slow leaves, and the balance rounds down
+       in every round, so that no group overshoots its target.
+     - ``make check-clock-tree`` on the routed database of the release run
+   * - CR-4
+     - The bank lead reached 0.326 ns after the clock tree stage, because
+       timing repair and the last fanout split changed the leaves after
+       the banks were balanced.
+     - serious
+     - The banks are balanced again at the end of the stage.
+     - ``make check-clock-tree`` (bank lead), and the routed ECO's lead
+       check
+   * - CR-5
+     - Two comments gave wrong figures (a ``sg13g2_buf_4`` slew of 70 ps for
+       40 fF, which is 88 ps, and 0.02 ns of hold to spare after the
+       reroute, which is 0.05 ns).
+     - lesser
+     - Corrected.
+     - None needed
+
+The merged tie nets (``RESET_B`` pins and the SRAMs' constant inputs), the
+fanout and capacitance limits of the clock nets and the SRAM input hold at
+the fast corner gave no failing case. Some clock gate clones drive their
+branch with up to 0.27 ns of slew at the slow corner, as in release 1.0.1,
+but no register or macro clock pin sees more than the 0.12 ns target.

@@ -713,12 +713,11 @@ builder runs, and the tree builder works only below its taps:
 ``flow/cts_finish.tcl`` then sizes every buffer below the taps for its own
 net. Left to choose, the tree builder gave ``sg13g2_buf_16`` to nearly every
 buffer, each driving one to eight sinks, and that tree drew 21.7 of the
-block's 59.5 mW in release 1.0.1 (R26). The load of a net is its pins'
-capacitance plus its half-perimeter at 0.175 fF/um, and the buffer is the
-smallest whose slow-corner output slew stays near 0.12 ns, under the clock
-slew limit of 0.15 ns with room for the routed wire:
+block's 59.5 mW in release 1.0.1 (R26). The first guess for each buffer is
+the smallest size whose load, the pins' capacitance plus the half-perimeter
+of the box around the pins and the buffer at 0.175 fF/um, is under its limit:
 
-.. list-table:: Clock buffer sizes below the taps
+.. list-table:: First guess of the clock buffer sizes below the taps
    :header-rows: 1
    :widths: 30 30 40
 
@@ -727,10 +726,10 @@ slew limit of 0.15 ns with room for the routed wire:
      - typical net
    * - ``sg13g2_buf_2``
      - 35 fF
-     - a leaf of up to eight flops (3 fF each) and 60 um of wire
+     - a leaf of up to eight flops (3 fF each) within about 60 um
    * - ``sg13g2_buf_4``
      - 70 fF
-     - a leaf with a long wire, or eight branch buffers close by
+     - a leaf spread over 150 um, or eight branch buffers close by
    * - ``sg13g2_buf_8``
      - 140 fF
      - a branch that runs several hundred um
@@ -738,18 +737,31 @@ slew limit of 0.15 ns with room for the routed wire:
      - 280 fF
      - the longest branches
 
-At the slow corner ``sg13g2_buf_2`` gives about 3.4 ps of slew per fF of
-load, and each larger size halves that. The split of a buffer with more
-than eight loads sizes the buffer and each copy the same way, for its own
-share of the loads.
+At the slow corner ``sg13g2_buf_2`` gives about 3.0 ps of slew per fF of
+load, and each larger size halves that, so each limit stands for about
+0.12 ns. The guess misses long Steiner routes, so the script then estimates
+the wires and sizes up every tree and delay buffer whose output or load pins
+see more than 0.12 ns at the slow corner, until none does. The limit that
+sign-off holds is 150 ps at the clock pins at the typical corner, and the
+slow corner's 0.12 ns leaves room for the routed wire. The split of a buffer
+with more than eight loads sizes the buffer and each copy for its own share
+of the loads.
 
 The script then delays the groups that arrive early (the registers under one
 gate, or under one tap with no gate) towards the latest group
-(``clock_skew.tcl``), and delays each bank copy so that its macros lead their
-capture registers by about 0.18 ns (``clock_banks.tcl``). A delay chain is
-built from ``sg13g2_buf_1`` stages, which draw about half the internal power
-of a ``sg13g2_buf_2`` for the same 0.1 ns, and ends in a ``sg13g2_buf_2``, or
-a ``sg13g2_buf_4`` where it drives several flops.
+(``clock_skew.tcl``). A delay chain is built from ``sg13g2_buf_2`` stages.
+Chains of ``sg13g2_buf_1`` drew less power, but their delay shrank so much
+more at the fast corner than the macros' clock path that a bank's lead fell
+from 0.17 ns at the slow corner to 0.01 ns at the fast one in a trial. A gated
+group's chain goes behind its gate wherever the gate's enable has at least
+the chain's delay and 0.3 ns of setup slack, because there it toggles only
+while the gate is open (about 40% of the cycles of the bench workload). Every
+round of the balance rounds down, so that no group overshoots the target,
+because small leaf buffers spread the flops of one group more than
+``sg13g2_buf_16`` did and an overshoot moved the latest flops. Last, each
+bank copy is delayed so that its macros lead their capture registers by
+about 0.18 ns (``clock_banks.tcl``), once after the balance and once more at
+the end of the stage, after timing repair and the last fanout split.
 
 These steps estimate clock wires at 1.47 ohm/um and 0.175 fF/um, the mix of
 layers that the routed clock nets use, because the platform's Metal2 figures

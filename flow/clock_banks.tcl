@@ -10,6 +10,8 @@
 set lead_target 0.18
 set bank_rounds 3
 set bank_step 0.12
+set fast_floor 0.05
+set fast_step 0.045
 
 set bank_gates [zsu_bank_gates]
 
@@ -38,6 +40,14 @@ for {set round 1} {$round < $bank_rounds} {incr round} {
         dict unset bank_delays [$gate getName]
 
         set stages [expr {int(floor(($middle - $lead_target) / $step + ($round == 1 ? 0.0 : 0.5)))}]
+
+        # Keep the lead at the fast corner
+        # The capture flops' clock path is mostly cell delay and the macros' mostly wire, so the lead
+        # shrinks more than the slow corner's figure suggests: one bank led by 0.16 ns at the slow corner
+        # and by 0.005 ns at the fast one in a trial. Each stage takes about fast_step from the fast lead,
+        # whose least value must stay over fast_floor.
+        set fast_least [tcl::mathfunc::min {*}[zsu_bank_leads $gate arrival_min_rise]]
+        set stages [expr {min($stages, int(floor(($fast_least - $fast_floor) / $fast_step)))}]
         if {$stages <= 0} continue
         zsu_delay_chain bankdelay [list [$gate findITerm CLK]] $stages
         dict set bank_delays [$gate getName] [list $middle $stages]
@@ -50,7 +60,9 @@ for {set round 1} {$round < $bank_rounds} {incr round} {
 # Report the leads
 foreach gate $bank_gates {
     set leads [zsu_bank_leads $gate]
-    puts [format "zsu: bank gate %s leads %.3f to %.3f ns" [$gate getName] [tcl::mathfunc::min {*}$leads] \
-        [tcl::mathfunc::max {*}$leads]]
+    set fast_leads [zsu_bank_leads $gate arrival_min_rise]
+    puts [format "zsu: bank gate %s leads %.3f to %.3f ns (slow), %.3f to %.3f ns (fast)" [$gate getName] \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::min {*}$fast_leads] \
+        [tcl::mathfunc::max {*}$fast_leads]]
 }
 puts "zsu: $bank_added delay buffers ahead of [llength $bank_gates] bank gates"

@@ -1,19 +1,13 @@
 # Clock tree procedures
 
 # Put a chain of delay buffers in front of some clock pins of one net
-# Inner stages are sg13g2_buf_1, which drives the next stage beside it for about half the internal power of
-# a buf_2. The last stage is a sg13g2_buf_2, or a sg13g2_buf_4 where it drives several flops, to keep their
-# clock slew short.
+# The last stage is a sg13g2_buf_4 where it drives several flops, to keep their clock slew short.
 proc zsu_delay_chain {prefix inputs stages} {
     set block [ord::get_db_block]
     set upstream [[lindex $inputs 0] getNet]
     lassign [[[lindex $inputs 0] getInst] getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
-        if {$stage < $stages - 1} {
-            set size 1
-        } else {
-            set size [expr {[llength $inputs] > 1 ? 4 : 2}]
-        }
+        set size [expr {$stage == $stages - 1 && [llength $inputs] > 1 ? 4 : 2}]
         set master [[ord::get_db] findMaster sg13g2_buf_$size]
         set name ${prefix}_[incr ::zsu_delay_count]
         set buffer [odb::dbInst_create $block $master $name]
@@ -82,12 +76,12 @@ proc zsu_macro_pins {gate} {
     return $pins
 }
 
-proc zsu_arrival {name} {
-    return [get_property [get_pins $name] arrival_max_rise]
+proc zsu_arrival {name {property arrival_max_rise}} {
+    return [get_property [get_pins $name] $property]
 }
 
 # Measure the lead of each macro clock pin of one bank gate
-proc zsu_bank_leads {gate} {
+proc zsu_bank_leads {gate {property arrival_max_rise}} {
     set leads {}
     foreach pin [zsu_macro_pins $gate] {
         set macro [$pin getInst]
@@ -95,9 +89,10 @@ proc zsu_bank_leads {gate} {
         if {[llength $flops] == 0} continue
         set sum 0.0
         foreach flop $flops {
-            set sum [expr {$sum + [zsu_arrival $flop]}]
+            set sum [expr {$sum + [zsu_arrival $flop $property]}]
         }
-        lappend leads [expr {$sum / [llength $flops] - [zsu_arrival [$macro getName]/[[$pin getMTerm] getName]]}]
+        lappend leads [expr {$sum / [llength $flops] -
+            [zsu_arrival [$macro getName]/[[$pin getMTerm] getName] $property]}]
     }
     return $leads
 }

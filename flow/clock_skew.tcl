@@ -85,9 +85,36 @@ proc zsu_group_arrivals {} {
     return $result
 }
 
+# Put a gated group's delay behind its gate where the enable has time to spare
+# A chain behind the gate toggles only in the cycles in which the gate is open, about 40% of them in the
+# bench workload, while one in front of it toggles in every cycle. The gate's clock then arrives earlier by
+# the chain's delay, so the chain moves only where the enable's setup slack exceeds that delay by 0.3 ns.
+proc zsu_delay_inputs {inputs delay} {
+    if {[llength $inputs] != 1} {
+        return $inputs
+    }
+    set pin [lindex $inputs 0]
+    set gate [$pin getInst]
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]] || [[$pin getMTerm] getName] ne "CLK"} {
+        return $inputs
+    }
+    if {[get_property [get_pins [$gate getName]/GATE] slack_max] < $delay + 0.3} {
+        return $inputs
+    }
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    incr ::zsu_gated_delays
+    return $loads
+}
+
 # Aim every group at the latest one
-# The first round counts with a long stage, so that no group overshoots, and later rounds top up with the
-# delay that each group's own stages gave.
+# The first round counts with a long stage, and later rounds top up with the delay that each group's own
+# stages gave. Every round rounds down, so that no group overshoots the target: with small leaf buffers the
+# flops of one group spread over up to 0.2 ns, and an overshoot moved the latest flops and the skew.
 array unset ::zsu_gated_cone
 set groups [zsu_group_arrivals]
 set skew_target 0.0
@@ -96,6 +123,7 @@ dict for {name group} $groups {
 }
 set skew_added 0
 set skew_delays {}
+set ::zsu_gated_delays 0
 for {set round 1} {$round <= $skew_rounds} {incr round} {
     set inserted 0
     dict for {name group} $groups {
@@ -107,14 +135,16 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
                 set step [expr {($mean - $before) / $count}]
             }
         }
-        set stages [expr {int(floor(($skew_target - $mean) / $step + ($round == 1 ? 0.0 : 0.5)))}]
+        set stages [expr {int(floor(($skew_target - $mean) / $step))}]
         if {$stages <= 0} continue
+        set inputs [zsu_delay_inputs $inputs [expr {$stages * $step}]]
         zsu_delay_chain clkdelay $inputs $stages
         dict set skew_delays $name [list $mean $stages]
         incr inserted $stages
     }
     incr skew_added $inserted
-    puts [format "zsu: round %d, %d delay buffers toward %.3f ns" $round $inserted $skew_target]
+    puts [format "zsu: round %d, %d delay buffers toward %.3f ns, %d chains behind a gate" $round $inserted \
+        $skew_target $::zsu_gated_delays]
     if {$inserted == 0} break
     estimate_parasitics -placement
     array unset ::zsu_gated_cone
@@ -123,15 +153,18 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
 
 # Delay single flops that still arrive early
 # The tree builder hangs some flops a level or two higher than the rest of their tap, up to 0.2 ns early.
-# The flops of one net that arrive a stage or more ahead of the target move behind stages of their own,
-# hung from the same net.
+# The flops of one net that arrive a stage or more ahead of the target, less leaf_allowance, move behind
+# stages of their own, hung from the same net. The allowance covers the groups that the rounds above left
+# up to one stage short, which are still later than the banks' macros.
 set leaf_step 0.1
+set leaf_allowance 0.06
 set leaf_added 0
 set early {}
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set stages [expr {int(floor(($skew_target - [get_property $pin arrival_max_rise]) / $leaf_step))}]
+    set stages [expr {int(floor(($skew_target - $leaf_allowance - [get_property $pin arrival_max_rise]) /
+        $leaf_step))}]
     if {$stages <= 0} continue
     dict lappend early [list [[$iterm getNet] getId] $stages] $iterm
 }

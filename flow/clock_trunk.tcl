@@ -289,8 +289,8 @@ while {[llength $pending]} {
 }
 # Build the tree below the taps from buf_4 leaves and buf_8 branches
 # Without a list the tree builder chose buf_16 for nearly every buffer, each driving one to eight sinks, which
-# took a third of the block's power. A leaf of eight flops and 100 um of wire is about 40 fF, which a buf_4
-# drives with about 70 ps of slew at the slow corner.
+# took a third of the block's power. The finish hook sizes each buffer for its own net afterwards. Dummy
+# loads are left out, because the finish hook balances the groups with delay buffers.
 set tree_buffers [list -buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 \
     -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 100 -dont_use_dummy_load]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) $tree_buffers [list -clk_nets [join $tree_nets " "]]]

@@ -25,38 +25,79 @@ estimate_parasitics -placement
 source [file join $::env(ZSU_FLOW) clock_procs.tcl]
 
 # Size a clock buffer for its own loads and wire
-# The smallest size whose slow-corner output slew stays near 0.12 ns wins. The load counts each input pin and
-# the half-perimeter of the pins' box at the clock wire's capacitance. At the slow corner buf_2 gives about
-# 3.4 ps of slew per fF, and each size up halves that.
+# The first guess is the smallest size whose load is under its limit. The load counts each input pin and
+# the half-perimeter of the box around the pins and the buffer at the clock wire's 0.175 fF/um. At the slow
+# corner buf_2 gives about 3.0 ps of slew per fF, and each size up halves that, so each limit gives about
+# 0.12 ns. The slew repair below then sizes up wherever the estimated wires give more.
 set ::clock_sizes {2 4 8 16}
 set ::clock_size_load {0.035 0.070 0.140 0.280}
+set ::clock_wire_cap 1.75e-4
 
-proc zsu_clock_load {iterms} {
+proc zsu_clock_load {x y iterms} {
     set load 0.0
-    set xs {}
-    set ys {}
+    set xs [list $x]
+    set ys [list $y]
     foreach iterm $iterms {
         set cell [$iterm getInst]
         set pin [lindex [get_lib_pins */[[$cell getMaster] getName]/[[$iterm getMTerm] getName]] 0]
         set load [expr {$load + [get_property $pin capacitance]}]
-        lassign [$cell getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        lassign [$cell getLocation] load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    return [expr {$load + $span * 1.75e-4}]
+    return [expr {$load + $span * $::clock_wire_cap}]
 }
 
-proc zsu_clock_master {iterms} {
-    set load [zsu_clock_load $iterms]
+proc zsu_clock_master {x y iterms} {
+    set load [zsu_clock_load $x $y $iterms]
     foreach size $::clock_sizes limit $::clock_size_load {
         if {$load <= $limit} {
             return [[ord::get_db] findMaster sg13g2_buf_$size]
         }
     }
     return [[ord::get_db] findMaster sg13g2_buf_16]
+}
+
+# Size up each clock buffer whose net still has a slow clock edge
+# The guess above misses long Steiner routes and leaves whose loads spread over 100 um or more. With the
+# wires estimated, every tree and delay buffer whose output or load pins see more than slew_limit at the
+# slow corner goes up one size, and the nets are estimated again, for up to six rounds.
+proc zsu_clock_slew_repair {slew_limit} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 6} {incr round} {
+        set resized 0
+        foreach buffer [$block getInsts] {
+            if {![regexp {^(clkbuf|clkdelay|bankdelay)} [$buffer getName]]} continue
+            if {![regexp {^sg13g2_buf_(\d+)$} [[$buffer getMaster] getName] -> size] || $size >= 16} continue
+            set worst 0.0
+            foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $slew_limit} {
+                $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+                incr resized
+            }
+        }
+        estimate_parasitics -placement
+        puts "zsu: slew round $round, $resized clock buffers sized up"
+        if {$resized == 0} break
+    }
+
+    # Report the slowest clock pin
+    set worst 0.0
+    set where ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "zsu: slowest clock pin %.3f ns at %s" $worst $where]
 }
 
 # Copy clock buffers that drive more than eight loads
@@ -98,9 +139,16 @@ proc zsu_split_clock_fanout {limit} {
         set upstream [[$buffer findITerm A] getNet]
         for {set copy 1} {$copy < $copies} {incr copy} {
             set group [lrange $points [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
-            set group_pins [lmap point $group {lindex $point 0}]
+            set x 0
+            set y 0
+            foreach point $group {
+                incr x [lindex $point 1]
+                incr y [lindex $point 2]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
             set name [$buffer getName]_copy$copy
-            set clone [odb::dbInst_create $block [zsu_clock_master $group_pins] $name]
+            set clone [odb::dbInst_create $block [zsu_clock_master $x $y [lmap point $group {lindex $point 0}]] $name]
             set output [odb::dbNet_create $block ${name}_net]
             $output setSigType CLOCK
             if {[$net getNonDefaultRule] ne "NULL"} {
@@ -108,25 +156,55 @@ proc zsu_split_clock_fanout {limit} {
             }
             [$clone findITerm A] connect $upstream
             [$clone findITerm X] connect $output
-            set x 0
-            set y 0
             foreach point $group {
-                lassign $point iterm load_x load_y
+                set iterm [lindex $point 0]
                 $iterm disconnect
                 $iterm connect $output
-                incr x $load_x
-                incr y $load_y
             }
-            $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $clone setLocation $x $y
             $clone setPlacementStatus PLACED
             incr split
         }
         set kept [lmap point [lrange $points 0 [expr {$share - 1}]] {lindex $point 0}]
-        $buffer swapMaster [zsu_clock_master $kept]
+        $buffer swapMaster [zsu_clock_master {*}[$buffer getLocation] $kept]
     }
     puts "zsu: $split clock buffer copies for a fanout of $limit at most"
 }
 zsu_split_clock_fanout 8
+
+# Hang each bank gate from its tap
+# Below the tree builder's branches a bank gate's clock was mostly wire, and the capture flops' mostly cell
+# delay, so the lead shrank to nothing at the fast corner: one bank led by 0.16 ns at the slow corner and by
+# -0.004 ns at the fast one in a trial. Straight from the tap the gate is early, and the bank balance puts
+# buffers in front of it, so that both paths are mostly cell delay. The tree buffers that drove only the gate
+# are removed.
+foreach gate [zsu_bank_gates] {
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set tap_net $net
+    while {![string match clktap_* [[[$tap_net getFirstOutput] getInst] getName]]} {
+        set tap_net [[[[$tap_net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {$tap_net eq $net} continue
+    $clock disconnect
+    $clock connect $tap_net
+    while {$net ne $tap_net} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} break
+        set buffer [[$net getFirstOutput] getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+    puts "zsu: bank gate [$gate getName] hangs from [$tap_net getName]"
+}
+estimate_parasitics -placement
 
 # Size every tree buffer below the taps for its own loads
 # The tree builder sizes its buffers for the longest wire it characterizes, and gave buf_8 to most leaves
@@ -141,7 +219,7 @@ foreach buffer [[ord::get_db_block] getInsts] {
             lappend loads $iterm
         }
     }
-    set master [zsu_clock_master $loads]
+    set master [zsu_clock_master {*}[$buffer getLocation] $loads]
     if {$master ne [$buffer getMaster]} {
         $buffer swapMaster $master
         incr resized
@@ -150,6 +228,7 @@ foreach buffer [[ord::get_db_block] getInsts] {
 }
 puts "zsu: $resized tree buffers resized, [join [lmap {name count} $sizes {list $count $name}] {, }]"
 estimate_parasitics -placement
+zsu_clock_slew_repair 0.12
 
 # Balance the groups below the taps, then clock the banks ahead of their flops
 set ::zsu_delay_count 0
@@ -165,8 +244,16 @@ zsu_tie_budget
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Split the delay chains' outputs too, then legalize the new buffers
+# Split the delay chains' outputs too, and hold the slew and the bank leads again
+# Repair and the split change the loads of some clock nets, and in a trial the bank leads went from 0.234
+# to 0.33 ns between the balance above and the end of this stage. The banks are balanced again last,
+# because the balance only delays a bank gate.
 zsu_split_clock_fanout 8
+estimate_parasitics -placement
+zsu_clock_slew_repair 0.12
+source [file join $::env(ZSU_FLOW) clock_banks.tcl]
+
+# Legalize the new and resized buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -198,7 +198,7 @@ set setup_margin [expr {[info exists ::env(ZSU_ECO_SETUP_MARGIN)] ? $::env(ZSU_E
 
 # Repair hold to 0.08 ns on the estimate
 # The reroute after a round took 0.030 ns of hold at the SRAM inputs in R24 (+0.059 ns estimated, +0.029 ns
-# extracted), so the margin covers that loss with 0.02 ns to spare.
+# extracted), so a margin of 0.08 ns leaves about 0.05 ns after such a loss.
 set hold_margin [expr {[info exists ::env(ZSU_ECO_HOLD_MARGIN)] ? $::env(ZSU_ECO_HOLD_MARGIN) : 0.08}]
 
 # Record each cell's place and each net's pins
