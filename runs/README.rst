@@ -319,6 +319,32 @@ shown before any hold repair, which happens after the clock tree.
      - sign-off DRC passed
      - 862,029
 
+   * - R27
+     - 37c8b47 (flow of 487e83d)
+     - ``make signoff`` in a fresh clone from an empty build folder, 6
+       threads, 1 h 30 min: routed ECO in one round, SIGNOFF PASS (30
+       passed), every project check, 11 views; the LEF, Liberty, scan
+       netlist and SDC views had R26's checksums, the GDS and SPEF files
+       did not (dates)
+     - 1,500 um
+     - +0.193 (sign-off)
+     - 0.00
+     - +0.029 (fast)
+     - 0
+     - sign-off DRC passed
+     - 862,029
+   * - R28
+     - 98077c0 to 08a3bc2
+     - clock tree trials T1 to T13 on R24's and on the tie-merged
+       placement, judged at the clock tree stage (r28_clock_tree_trials.rst)
+     - 1,500 um
+     - -0.02 (T13, placement estimate after the stage's repair)
+     - -0.02
+     - +0.06 (fast, T13)
+     - n/a
+     - n/a
+     - 749,331 at the clock tree stage (T13; R24 846,338 at that stage)
+
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.
 
@@ -378,6 +404,13 @@ Records:
   of one commit, file by file, and the release run on the first clone.
 * ``r26_release.rst`` (R26): the release run of release 1.0.1, with R20,
   R21 and R26 side by side.
+* ``r26_power_breakdown.txt`` (R26, and R27, which built the same layout):
+  power and area by kind of cell, written by ``make power-breakdown`` from
+  the sign-off power table of R26's ``--record`` run and copied here
+  unchanged.
+* ``r28_clock_tree_trials.rst`` (R28): the clock tree and tie cell trials
+  of release 1.1 at the clock tree stage, and the power estimate that
+  judged them.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R26, written by ``make revb-xor`` and ``make
