@@ -120,9 +120,10 @@ capture flops by 0.16 ns at the slow corner but not at all at the fast one
 Buffer delay chains did not fix that, so the bank gates now hang from their
 taps, and their own chains make both paths mostly cell delay (T13).
 
-The ``sg13g2_buf_16`` flops' power of 5.8 uW for a spare flop, against about
-2.2 uW for a gated flop in the bench workload, is unchanged by any trial:
-flops and their clock pins draw 14.8 mW in every estimate.
+The flops are the largest load that no trial changed. A flop whose clock runs
+in every cycle draws 5.8 uW even with still data (a spare flop), and a gated
+flop about 2.2 uW in the bench workload, so the flops draw 14.8 mW in every
+estimate.
 
 Not run
 -------
