@@ -303,6 +303,51 @@ first version of the new tree, at the slow corner on the placement estimate.
      - Corrected.
      - None needed
 
+A second reading covered the changes that followed these rows: the bank
+gates hung from their taps, the fast-corner floor of the bank balance, the
+delay chains behind clock gates and the balance that rounds down. It worked
+its cases on the trial database of the committed flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CR-6
+     - The slew repair stops at ``sg13g2_buf_16`` without a word, and the
+       stage reports the slowest register clock pin only. Two branch buffer
+       inputs below one ``sg13g2_buf_16`` stayed at 0.134 and 0.129 ns,
+       and 23 clock gate outputs up to 0.279 ns, while the log read 0.120 ns.
+     - lesser
+     - None in release 1.1, whose flow was fixed when this was found. The
+       plan states the case. Every register and macro clock pin was at
+       0.120 ns or less, and sign-off's check is at those pins.
+     - Sign-off's clock-pin slew check on the routed database
+   * - CR-7
+     - The bank balance rounds its first round down and runs two rounds, so
+       a copy can stay up to one stage over its 0.18 ns target. Lane 0's
+       channel 2 copy ended at 0.264 to 0.270 ns, 0.01 ns under the routed
+       ECO's trim limit of 0.28 ns. In R18 the routed wires added 0.07 ns to
+       that bank.
+     - lesser
+     - None in release 1.1. The routed ECO measures every copy on its
+       extraction and trims one over 0.28 ns, and by the review's count a
+       trimmed copy still leads by about 0.026 ns at the fast corner.
+     - ``make check-clock-tree`` (lead) on the routed database, and the
+       ECO's lead report
+   * - CR-8
+     - The plan did not describe the bank gates hung from their taps, the
+       removal of the buffers left without a load, the fast-corner floor or
+       the single-flop allowance, and gave the lead as about 0.18 ns.
+     - lesser
+     - The plan's clocking section now gives each, with the leads that the
+       trial reached.
+     - Document only
+
 The merged tie nets (``RESET_B`` pins and the SRAMs' constant inputs), the
 fanout and capacitance limits of the clock nets and the SRAM input hold at
 the fast corner gave no failing case. Some clock gate clones drive their

@@ -708,7 +708,8 @@ builder runs, and the tree builder works only below its taps:
 #. The tree builder gets the six tap nets and every gated net, so it builds
    leaves only below them. It builds from ``sg13g2_buf_4`` and
    ``sg13g2_buf_8`` alone, clusters up to eight sinks within 100 um, and
-   adds no dummy loads, because the balance below does that work.
+   adds no dummy loads, because the balance below does that work. The bank
+   gates are taken off its branches afterwards, as described below.
 
 ``flow/cts_finish.tcl`` then sizes every buffer below the taps for its own
 net. Left to choose, the tree builder gave ``sg13g2_buf_16`` to nearly every
@@ -741,27 +742,45 @@ At the slow corner ``sg13g2_buf_2`` gives about 3.0 ps of slew per fF of
 load, and each larger size halves that, so each limit stands for about
 0.12 ns. The guess misses long Steiner routes, so the script then estimates
 the wires and sizes up every tree and delay buffer whose output or load pins
-see more than 0.12 ns at the slow corner, until none does. The limit that
+see more than 0.12 ns at the slow corner, up to ``sg13g2_buf_16``. A
+``sg13g2_buf_16`` net that is still slower keeps its slew: in the trial two
+branch buffer inputs stayed at 0.134 and 0.129 ns, and every register and
+macro clock pin was at 0.120 ns or less. The limit that
 sign-off holds is 150 ps at the clock pins at the typical corner, and the
 slow corner's 0.12 ns leaves room for the routed wire. The split of a buffer
 with more than eight loads sizes the buffer and each copy for its own share
 of the loads.
 
+Before the sizing, each bank gate is taken off the tree builder's branch and
+hung straight from its tap, and the tree buffers left without a load are
+removed. Below the branches a bank's clock was mostly wire and its capture
+flops' clock mostly cell delay, so the lead shrank far more at the fast corner
+than at the slow one: in a trial one bank led by 0.159 ns at the slow corner
+and by -0.004 ns at the fast one. From the tap the gate is early, and the bank
+balance puts ``sg13g2_buf_2`` stages in front of it, so that both paths are
+mostly cell delay.
+
 The script then delays the groups that arrive early (the registers under one
 gate, or under one tap with no gate) towards the latest group
 (``clock_skew.tcl``). A delay chain is built from ``sg13g2_buf_2`` stages.
-Chains of ``sg13g2_buf_1`` drew less power, but their delay shrank so much
-more at the fast corner than the macros' clock path that a bank's lead fell
-from 0.17 ns at the slow corner to 0.01 ns at the fast one in a trial. A gated
+Chains of ``sg13g2_buf_1`` drew less power but were tried only before the bank
+gates moved to the taps, and left the bank's fast lead as small. A gated
 group's chain goes behind its gate wherever the gate's enable has at least
 the chain's delay and 0.3 ns of setup slack, because there it toggles only
 while the gate is open (about 40% of the cycles of the bench workload). Every
 round of the balance rounds down, so that no group overshoots the target,
 because small leaf buffers spread the flops of one group more than
-``sg13g2_buf_16`` did and an overshoot moved the latest flops. Last, each
-bank copy is delayed so that its macros lead their capture registers by
-about 0.18 ns (``clock_banks.tcl``), once after the balance and once more at
-the end of the stage, after timing repair and the last fanout split.
+``sg13g2_buf_16`` did and an overshoot moved the latest flops. A single flop
+that still arrives more than 0.16 ns ahead of the target (0.06 ns of
+allowance and a 0.1 ns stage) gets a chain of its own. Last, each bank copy
+is delayed toward a lead of 0.18 ns over its capture registers at the slow
+corner (``clock_banks.tcl``), once after the balance and once more at the end
+of the stage, after timing repair and the last fanout split. A stage takes
+about 0.11 ns of slow lead and 0.045 ns of fast lead, and the balance adds
+none that would leave less than 0.05 ns of lead at the fast corner. Each call
+rounds its first round down, so a copy can end up to one stage above the
+target: in the trial of the committed flow the leads were 0.168 to 0.270 ns at
+the slow corner and 0.058 to 0.101 ns at the fast one.
 
 These steps estimate clock wires at 1.47 ohm/um and 0.175 fF/um, the mix of
 layers that the routed clock nets use, because the platform's Metal2 figures
