@@ -303,6 +303,12 @@ first version of the new tree, at the slow corner on the placement estimate.
      - Corrected.
      - None needed
 
+The merged tie nets (``RESET_B`` pins and the SRAMs' constant inputs), the
+fanout and capacitance limits of the clock nets and the SRAM input hold at
+the fast corner gave no failing case. Some clock gate clones drive their
+branch with up to 0.27 ns of slew at the slow corner, as in release 1.0.1,
+but no register or macro clock pin sees more than the 0.12 ns target.
+
 A second reading covered the changes that followed these rows: the bank
 gates hung from their taps, the fast-corner floor of the bank balance, the
 delay chains behind clock gates and the balance that rounds down. It worked
@@ -347,9 +353,3 @@ its cases on the trial database of the committed flow.
      - The plan's clocking section now gives each, with the leads that the
        trial reached.
      - Document only
-
-The merged tie nets (``RESET_B`` pins and the SRAMs' constant inputs), the
-fanout and capacitance limits of the clock nets and the SRAM input hold at
-the fast corner gave no failing case. Some clock gate clones drive their
-branch with up to 0.27 ns of slew at the slow corner, as in release 1.0.1,
-but no register or macro clock pin sees more than the 0.12 ns target.
