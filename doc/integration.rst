@@ -559,6 +559,24 @@ written again in R26.
      - ``zsu_func.sdc``, ``zsu_shift.sdc``
      - constraints of the functional and the scan shift mode
 
+Every view of release 1.1 is written the same way by two builds of one
+commit, so you can check a rebuild against the checksum table file by file.
+The flow writes the GDS without dates: KLayout reads the merged layout that
+ORFS writes and writes it again as ``final.gds`` with zero in the date fields
+of the library and of every cell, and keeps the library name (``LIB``), the
+1 nm database unit, the cells and the shapes. The three SPEF files carry the
+header line ``*DATE "not recorded"`` in place of the time at which OpenROAD
+wrote them. The LEF, Liberty, netlist and SDC views carry no date. To compare
+two builds with each other, run ``make compare-build OTHER=DIR`` with the
+other checkout. It compares the final DEF, the GDS and the three SPEF files
+byte for byte, and where the GDS files differ it runs an XOR on every layer
+(``scripts/base_xor.py --every-layer``) to show which layers differ.
+
+The GDS and SPEF views of release 1.0.1 and earlier carry the date on which
+they were written, so a rebuild of those commits gives other checksums for
+them. Compare such a GDS by the checksum of the final DEF and by its XOR on
+every layer, and such a SPEF with its ``*DATE`` line (line 3) left out.
+
 The views are made by these targets:
 
 .. list-table::
