@@ -139,11 +139,7 @@ lappend lines [row "SRAM macros (not in the shares)" macro 0]
 lappend lines [row "core" core 0]
 set text [join $lines \n]
 puts $text
-if {$report ne ""} {
-    file mkdir [file dirname $report]
-    set file [open $report w]
-    puts $file $text
-    close $file
+if {[write_report $report $text]} {
     puts "area_by_kind: wrote $report"
 }
 puts "area_by_kind: PASS ([join $labels {, }])"

@@ -105,3 +105,15 @@ proc clock_source {inst} {
     }
     return "no port"
 }
+
+# Write a report's text to its file, where one is given
+proc write_report {report text} {
+    if {$report eq ""} {
+        return 0
+    }
+    file mkdir [file dirname $report]
+    set file [open $report w]
+    puts $file $text
+    close $file
+    return 1
+}

@@ -186,11 +186,7 @@ foreach group {trunk tree balance gates} {
 
 set text [join $lines \n]
 puts $text
-if {$report ne ""} {
-    file mkdir [file dirname $report]
-    set file [open $report w]
-    puts $file $text
-    close $file
+if {[write_report $report $text]} {
     check::say "wrote $report"
 }
 check::say [format "PASS (%.3f mW in the clock network)" [expr {$sum * 1e3}]]

@@ -236,11 +236,7 @@ if {[file isfile $signoff_report]} {
 
 set text [join $lines \n]
 puts $text
-if {$report ne ""} {
-    file mkdir [file dirname $report]
-    set file [open $report w]
-    puts $file $text
-    close $file
+if {[write_report $report $text]} {
     check::say "wrote $report"
 }
 check::say [format "PASS (%.3f mW, %.2f um2 of standard cells)" [expr {$tsv_total * 1e3}] $cell_area]
