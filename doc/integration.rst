@@ -10,13 +10,15 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R26 come from run R26, the release run of release 1.0.1.
-R26 signed off the final layout that R24 built at 487e83d from an empty
-build folder, whose routed database carries the clock trunk described under
-`Clocks`_, and the rev B layout that R25 made from it. Both revisions of R26
-passed the complete sign-off (``SIGNOFF PASS``) with ``--record`` and with
-``--release``, and every project check. Rev B's layers below Metal1 match
-those of rev A.
+Figures marked R30 come from run R30, the release run of release 1.1. R30
+signed off the final layout that R29 built at 08a3bc2 in two clones, which
+wrote the same files, and the rev B layout that R30 made from it. Both
+revisions passed the complete sign-off (``SIGNOFF PASS``) with ``--record``
+and with ``--release``, and every project check. Rev B's layers below Metal1
+match those of rev A. Release 1.1 replaces release 1.0.1 (R26) as a pair:
+its base layers differ from release 1.0.1's, so its rev B pairs only with its
+own rev A. Release 1.0.1's checksums are kept under `Hand-off views`_ for
+chips built on it.
 
 Ports by edge
 -------------
@@ -72,10 +74,10 @@ driving each input and the loads listed below on each output.
 Pin map
 ~~~~~~~
 
-The table below is generated from the final database of R26 by
+The table below is generated from the final database of R30 by
 ``scripts/pin_table.tcl`` (run it with ``ZSU_ODB`` set to the database). It
-is identical to the tables of R8, R12, R13, R16, R18 and R20, because the
-outline and the pins are frozen.
+is identical to the tables of R8, R12, R13, R16, R18, R20 and R26, because
+the outline and the pins are frozen.
 Positions are the pin centers in um along the edge, measured from the die's
 lower left corner, so they are y values on the west and east edges and x
 values on the north and south edges. West and east pins are 1.0 by 0.2 um on
@@ -83,7 +85,7 @@ Metal3 at a 0.42 um track, and north and south pins 0.2 by 1.0 um on Metal4
 at a 0.48 um track. The bits of a bus are in order along the edge. The valid
 and ready pins of the west and east links stand among their data bits.
 
-.. list-table:: Pins of R26
+.. list-table:: Pins of R30
    :header-rows: 1
    :widths: 10 34 12 10 34
 
@@ -277,10 +279,12 @@ line. The pin drives a single load, the root ``sg13g2_buf_16`` of the block's
 clock trunk, which stands just inside the core above the pin. The trunk runs
 up the central corridor and branches into the three channels, ending at six
 taps on the west and east side of each channel, and every tap sits behind
-the same seven ``sg13g2_buf_16`` stages. Below the taps, copies of the clock
-gates and the tool's tree reach the registers. Each bank's macro clocks are
-timed to arrive slightly ahead of the registers that capture the macro
-outputs, and that margin is the bank lead.
+the same seven ``sg13g2_buf_16`` stages. Below each tap the tool's tree of
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` buffers, each sized for its own net,
+and copies of the clock gates reach the registers. Each bank's clock gate
+hangs straight from its tap, behind ``sg13g2_buf_2`` delay stages, so that
+the bank's macro clocks arrive slightly ahead of the registers that capture
+the macro outputs. That margin is the bank lead.
 
 The specification allows at most 3.0 ns of insertion delay at the slow
 corner from the pin to every sink, macros and spare flops included, 0.6 ns
@@ -290,9 +294,9 @@ their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
 against that view. ``make check-clock-tree`` measured the extracted final
-database in R26:
+database of release 1.1 in R30:
 
-.. list-table:: ``core_clk`` tree in R26
+.. list-table:: ``core_clk`` tree of release 1.1 (R30)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -301,17 +305,26 @@ database in R26:
      - skew
      - bank lead
    * - slow
-     - 2.510 ns
-     - 0.487 ns
-     - 0.169 to 0.274 ns
+     - 2.551 ns
+     - 0.438 ns
+     - 0.102 to 0.273 ns
    * - typical
-     - 1.594 ns
-     - 0.305 ns
-     - 0.086 to 0.170 ns
+     - 1.615 ns
+     - 0.282 ns
+     - 0.051 to 0.159 ns
    * - fast
-     - 1.090 ns
-     - 0.212 ns
-     - 0.053 to 0.123 ns
+     - 1.095 ns
+     - 0.186 ns
+     - 0.024 to 0.097 ns
+
+Release 1.1 clocks the registers 0.041 ns later at the slow corner than
+release 1.0.1 (latest sink 2.510 ns in R26), 0.021 ns later at the typical
+corner (1.594 ns) and 0.005 ns later at the fast corner (1.090 ns). Its banks
+lead by less at the fast corner (0.024 ns at the least, against 0.053 ns),
+and its skew is 0.049 ns smaller at the slow corner. If your chip balanced
+its tap to release 1.0.1, balance it again to release 1.1's Liberty views,
+which carry these latencies. The worst clock-pin slew is 78.8 ps at the
+typical corner (63 ps in R26), against sign-off's limit of 150 ps.
 
 Every figure is within its limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
@@ -410,8 +423,9 @@ apart (the kit's TM2.bR).
 
 The specification limits the static drop to 3% per rail, and that limit is
 shared between the levels because their drops add. The block takes its drop
-from the TopMetal1 stripes down to the cells, which was 0.058% (0.699 mV) on
-VDD and 0.041% (0.497 mV) on VSS in rev A of R26, and no higher in rev B.
+from the TopMetal1 stripes down to the cells, which was 0.039% (0.468 mV) on
+VDD and 0.039% (0.464 mV) on VSS in rev A of R30, and no higher in rev B
+(0.058% and 0.041% in R26).
 Your TopMetal2 straps and everything above them must stay within the rest of
 the chip's budget.
 
@@ -443,7 +457,7 @@ both resets high while you shift.
 The twelve chains run from ``scan_in[n]`` to ``scan_out[n]``. A chain never
 mixes clocks, and spare flops are on the chains like every other flop.
 
-.. list-table:: Chains in R26
+.. list-table:: Chains in R30
    :header-rows: 1
    :widths: 30 30 40
 
@@ -464,24 +478,24 @@ That is 5,397 scan flops. The SRAM BIST inputs are tied inactive, so the
 macros are tested only through tile load and unload.
 
 Every scan input has its own ``sg13g2_buf_2`` input buffer beside the pin
-(``scan_in_buffer0`` to ``scan_in_buffer11`` in R26), which feeds its chain,
+(``scan_in_buffer0`` to ``scan_in_buffer11`` in R30), which feeds its chain,
 on chains 1, 4, 6, 7, 8, 9 and 10 through an ``sg13g2_buf_8`` repeater.
-On ``scan_in[0]``, ``[2]``, ``[5]`` and ``[11]`` the hold repair put a delay
-cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those four
-pins see the input of the delay cell.
+On ``scan_in[0]``, ``[2]`` and ``[5]`` the hold repair put a delay cell
+(``sg13g2_dlygate4sd3_1``) between the pin and that buffer, so those three
+pins see the input of the delay cell. In R26 ``scan_in[11]`` had one too.
 
 Spare cells
 -----------
 
-The block holds 150 spare groups (R26), placed so that every standard cell
+The block holds 150 spare groups (R30), placed so that every standard cell
 lies within 100 um of one. A group contains two ``sg13g2_sdfrbpq_1`` flops on
 a ``core_clk`` leaf and a scan chain, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21o_1``, two ``sg13g2_inv_1``, and the tie cells that hold their
 inputs. Spare cells are named ``spare_GROUP_ROLE``, and ``make check-spares``
 writes their map (group, cell, master, position) to
-``build/zsu/spare_cells.csv``. In R26 they take 4.02% of the standard-cell
-area of the final database, and 4.59% at placement.
+``build/zsu/spare_cells.csv``. In R30 they take 4.52% of the standard-cell
+area of the final database, and 4.86% at placement.
 
 A later change of the block's function is made in metal only, on the block's
 own routed database. The change disconnects the inputs of the spare cells
@@ -504,11 +518,11 @@ Rev B does not go through the flow again. ``make revb-layout`` runs
 ``eco/revb.tcl`` on rev A's routed database, which rewires spare cells for the
 two changes as described under `Spare cells`_, and writes rev B's database,
 GDS, parasitics and netlist to ``build/zsu_revb/``. In the rev B layout of
-R26, which R25 made, the change uses 31 spare cells (8 for the zero stop and
-23 for the tie option), as listed in ``build/zsu_revb/revb_gates.txt``.
-Where rev A leaves a tie site less than 0.8 ns, the change also takes a
-spare ``sg13g2_or2_1`` to drive the slow wire behind it (three on R15, none
-on R16, R18, R20 or R25). ``make revb-xor``
+R30 the change uses 31 spare cells (8 for the zero stop and 23 for the tie
+option), as listed in ``build/zsu_revb/revb_gates.txt``. Where rev A leaves
+a tie site less than 0.8 ns, the change also takes a spare ``sg13g2_or2_1``
+to drive the slow wire behind it (three on R15, none on R16, R18, R20, R25
+or R30). ``make revb-xor``
 compares every layer below Metal1 of the two GDS files. Rev B has its own
 sign-off configuration, ``signoff/zsu_revb.toml``, which ``make signoff-revb``
 runs from a copy of the sources patched to rev B. It holds rev B's instances,
@@ -524,11 +538,10 @@ Hand-off views
 --------------
 
 Each revision has the same set of views, written from its own final
-database. The checksum table holds the views of both revisions of R26, the
-release run of release 1.0.1. R26 wrote them from rev A's final database of
-R24 and rev B's of R25: the GDS, the scan netlist and the SPEF files are
-copies of those builds' files, and the LEF, Liberty and SDC views were
-written again in R26.
+database. The first checksum table holds the views of both revisions of
+release 1.1, as R30 wrote them from rev A's final database of R29 and the rev B
+database made from it. The second holds release 1.0.1's views of R26, which
+carry dates in the GDS and SPEF files.
 
 .. list-table::
    :header-rows: 1
@@ -604,9 +617,129 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R26 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R30 A=build/zsu/handoff B=build/zsu_revb/handoff
 
-.. list-table:: View checksums
+.. list-table:: View checksums of release 1.1 (R30)
+   :header-rows: 1
+   :widths: 16 16 8 8 52
+
+   * - view
+     - file
+     - rev
+     - run
+     - sha256
+   * - GDS
+     - ``zsu.gds``
+     - A
+     - R30
+     - ``baa68502f85729bca0ad808736b4d61ed2e76474b8300e0f10db633349bc55f4``
+   * - abstract LEF
+     - ``zsu.lef``
+     - A
+     - R30
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - A
+     - R30
+     - ``f9f6b1eeedf37f8c898c5989977d9f9b359431d54104c23ec88e51289855b3cf``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - A
+     - R30
+     - ``09adab60c9aaeb97e2a883595da8cdab97d15a79bd4f3cc6f4cb6336dac81765``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - A
+     - R30
+     - ``cb93c332860231ae351edaff13444bd1d557b31507eac053f8f4232db01007c3``
+   * - scan netlist
+     - ``zsu.v``
+     - A
+     - R30
+     - ``9fe6f19b253a5cd6b9508b329eb07666dc093788b72520f15cf0c650a78f1919``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - A
+     - R30
+     - ``cb2322d6c72eabbce3621dc641a399b30d3eadca9137fca15e1490acb1cd8277``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - A
+     - R30
+     - ``56b1a764b1fbcc2db7344a00d2170f1ccc40e455f70d701a6eda7d0dcea1795a``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - A
+     - R30
+     - ``70a28d47c008e2e495b8002f4f051c48969bfbb870a3ecf0cc793cccf395ad1a``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - A
+     - R30
+     - ``ec64800f721f103fcf3189f59f65acfe62512a986e9871a5c2d63f34665a0ae7``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - A
+     - R30
+     - ``8785cc9715277067c69a118f5876bff3c9c5dc92fdca8ee7788fc23193ac29ec``
+   * - GDS
+     - ``zsu.gds``
+     - B
+     - R30
+     - ``38bf78ba896e5e95a25e10919560327615e42db9120674e4afcf9e246f5299b8``
+   * - abstract LEF
+     - ``zsu.lef``
+     - B
+     - R30
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - B
+     - R30
+     - ``7a05936c4c167bcd21ea6cdb00433bde79d3dee9905a48b87bed27940fc70f5f``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - B
+     - R30
+     - ``8fdbee8484574ce6d16e604e3617ecefe35cdc9f85e3da3dd4004b3aa146a11e``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - B
+     - R30
+     - ``c54b86ad8428fe27645f4f8cb6ae66b97faf50daa5a665ee8333487488d017ca``
+   * - scan netlist
+     - ``zsu.v``
+     - B
+     - R30
+     - ``ba075cd0719658d69fad513841e8dc24698ab54431d7a7fd28d5e3cc0184dd23``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - B
+     - R30
+     - ``d14c739f520a5179cbdc21c82efad1c7965321a0aaed8013205be79e24d3e46c``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - B
+     - R30
+     - ``f7a000f6a1b89059b5e8bde8f4a4b35d1bfae2f43b2141b97b797c0526951687``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - B
+     - R30
+     - ``4a2d76564933a96abfe30dbfd765b2691c3672906563eff6095865c41cf95825``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - B
+     - R30
+     - ``db1a31e07030e55646013b61b8761ffbee9d61b26bfec2abde671cfbfdee3c14``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - B
+     - R30
+     - ``f6ffc0fa74f5864d50754279c918e5ce2cab70dcbdf42f2a85c2f30bdb68e475``
+
+.. list-table:: View checksums of release 1.0.1 (R26)
    :header-rows: 1
    :widths: 16 16 8 8 52
 

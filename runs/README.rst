@@ -345,6 +345,32 @@ shown before any hold repair, which happens after the clock tree.
      - n/a
      - 749,331 at the clock tree stage (T13; R24 846,338 at that stage)
 
+   * - R29
+     - 08a3bc2
+     - ``make final`` in two clones side by side, one from an empty build
+       folder: every netlist and database, the DEF, the GDS and the SPEF
+       files are the same files; routed ECO in one round
+     - 1,500 um
+     - -0.207 before the ECO, +0.198 after it (ECO extraction)
+     - 0.00
+     - +0.014 (fast, after the ECO)
+     - 0
+     - router 0
+     - 765,909
+   * - R30
+     - e82ca10 (layout of R29, 08a3bc2)
+     - ``make release`` on R29's first clone, no stage rebuilt: both revisions SIGNOFF PASS with ``--record``
+       and ``--release``, both goals met (45.37 mW, 765,909 um2), every project
+       check, rev B's XOR and path check passed; ``release: PASS``, release
+       1.1
+     - 1,500 um
+     - +0.198 (sign-off)
+     - 0.00
+     - +0.014 (fast)
+     - 0
+     - sign-off DRC passed
+     - 765,909
+
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.
 
@@ -411,14 +437,21 @@ Records:
 * ``r28_clock_tree_trials.rst`` (R28): the clock tree and tie cell trials
   of release 1.1 at the clock tree stage, and the power estimate that
   judged them.
+* ``r29_two_clone_builds.rst`` (R29): release 1.1's layout from two clones,
+  file by file, and its routed ECO.
+* ``r30_release.rst`` (R30): the release run of release 1.1, with release
+  1.0.1 (R26) beside it.
+* ``r30_power_breakdown.txt`` (R30): power and area by kind of cell of
+  release 1.1's rev A, written by ``make power-breakdown`` in R30's
+  ``--record`` run and copied here unchanged.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
-summary and spare map of R26, written by ``make revb-xor`` and ``make
+summary and spare map of R30, written by ``make revb-xor`` and ``make
 revb-spare-map`` and copied here unchanged. The versions of R8B, R13 and R20
 are in the history of these files.
 
 ``placed.png`` is the placed layout and ``routed.png`` the final layout of
-R24's first clone, the layout of release 1.0.1 (R26). ``make final`` wrote
+R29's first clone, the layout of release 1.1 (R30). ``make final`` wrote
 the final picture as build/zsu/final.png, and ``make layout-image`` the
 placed one; both were reduced for this folder with ImageMagick (``convert
 final.png -resize 600x -colors 64 routed.png``). ``clock_tree.png`` is the

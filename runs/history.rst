@@ -115,6 +115,29 @@ slow corner), which ``signoff`` does not measure (``r26_release.rst``).
      - not built
      - 8 / 23
 
+Release 1.1 (R27 to R30)
+------------------------
+
+R27, a clean ``make signoff`` of 37c8b47 in a fresh clone, rebuilt release
+1.0.1's layout and signed it off, and its power table put 21.7 of the
+block's 59.5 mW in the clock tree below the trunk's taps, all
+``sg13g2_buf_16``, and 54,287 um\ :sup:`2` in 7,480 tie cells. Release 1.1
+set sign-off goals of 46.0 mW and 790,000 um\ :sup:`2` of standard cells.
+
+The trials of R28 judged tree designs at the clock tree stage with an
+estimate made from the sign-off power check's own script and R26's pin
+activities (r28_clock_tree_trials.rst). The tree buffers below the taps are
+now sized for their own nets and held to 0.12 ns of slew at the slow corner,
+the balance chains of gated groups run behind their gates, the bank gates
+hang from their taps, and one tie cell drives up to eight loads. Two reviews
+of the changed clock plan gave the rows CR-1 to CR-8 of the design review.
+
+R29 built the layout at 08a3bc2 in two clones, which wrote the same files
+from the netlist to the GDS and SPEF, now that the GDS carries no dates and
+the SPEF a fixed date line. R30, ``make release`` at e82ca10 on that layout,
+signed off release 1.1 at 45.37 mW and 765,909 um\ :sup:`2`
+(r30_release.rst).
+
 Open items in full
 ------------------
 

@@ -8,80 +8,92 @@ stencil counts to the hub and per-sample shadow masks to the shading block.
 It is one flat block, `zsu`, in IHP SG13G2 at 133.3 MHz with twelve two-port
 SRAMs (two lanes of six).
 
-![Routed layout of release 1.0.1 (run R24, signed off in R26)](runs/routed.png)
+![Routed layout of release 1.1 (run R29, signed off in R30)](runs/routed.png)
 
 The specification and integration notes are in [doc/](doc), and the run
 records and [release history](runs/history.rst) in [runs/](runs).
 
 ## Targets and results
 
-| target | limit | rev A, release 1.0.1 (R26) | rev B, release 1.0.1 (R26) |
+| target | limit | rev A, release 1.1 (R30) | rev B, release 1.1 (R30) |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.193 ns slow, +1.672 ns typical, +2.232 ns fast. Shift: +3.889 ns slow | func: +0.194 ns slow, +1.672 ns typical, +2.232 ns fast. Shift: +3.420 ns slow |
-| Hold | 0 ns | +0.138 ns slow, +0.145 ns typical, +0.029 ns fast (func; shift within 1 ps) | +0.137 ns slow, +0.146 ns typical, +0.029 ns fast |
+| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.198 ns slow, +1.600 ns typical, +2.190 ns fast. Shift: +3.994 ns slow | func: +0.189 ns slow, +1.600 ns typical, +2.190 ns fast. Shift: +3.666 ns slow |
+| Hold | 0 ns | +0.150 ns slow, +0.150 ns typical, +0.014 ns fast (func and shift) | +0.147 ns slow, +0.152 ns typical, +0.012 ns fast |
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
 | Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
-| Utilization | 53%, which set the outline at RTL freeze | the frozen outline was sized for 53.0% at placement (R7, doc/plan.rst). The final layout fills 56.75% after the clock tree, hold repair and diodes (cells and the twelve macros, sign-off's placement figure) | no cell added, removed, resized or moved (goals) |
-| Standard-cell area (sign-off goal 790,000 um2) | 790,000 um2 | 862,029 um2 in the final layout | rev A's cells, unchanged |
-| Same-pixel loop slack | at least 1.2 ns | +3.074 ns at the loop registers, +1.862 ns projected at the worst tie site and +1.758 ns at the worst zero stop (`check-loop-slack`) | +1.442 ns through the tie option (0.420 ns of rev A's slack used), +1.869 ns through the zero stop (`make revb-paths`) |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.510 ns, 0.487 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`): 2.513 ns, 0.489 ns |
-| Bank clock lead | 0 to 0.3 ns | 0.169 to 0.274 ns slow, 0.086 to 0.170 ns typical, 0.053 to 0.123 ns fast | 0.171 to 0.274 ns slow |
-| Clock-pin slew | 150 ps at the typical corner | 63 ps | 63 ps |
+| Utilization | 53%, which set the outline at RTL freeze | the frozen outline was sized for 53.0% at placement (R7, doc/plan.rst). The final layout fills 53.94% (cells and the twelve macros, sign-off's placement figure) | no cell added, removed, resized or moved (goals) |
+| Standard-cell area (sign-off goal) | 790,000 um2 | 765,909 um2 (862,029 in release 1.0.1) | rev A's cells, unchanged |
+| Power (sign-off goal) | 46.0 mW | 45.37 mW at the typical corner, bench workload (59.51 in release 1.0.1) | 45.15 mW |
+| Same-pixel loop slack | at least 1.2 ns | +3.113 ns at the loop registers, +1.574 ns projected at the worst tie site and +1.897 ns at the worst zero stop (`check-loop-slack`) | +1.209 ns through the tie option (0.364 ns of rev A's slack used), +2.070 ns through the zero stop (`make revb-paths`) |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.551 ns, 0.438 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
+| Bank clock lead | 0 to 0.3 ns | 0.102 to 0.273 ns slow, 0.051 to 0.159 ns typical, 0.024 to 0.097 ns fast | rev A's tree |
+| Clock-pin slew | 150 ps at the typical corner | 78.8 ps | 78.8 ps |
 | Slew, capacitance, fanout | Liberty's | no miss | no miss |
-| Static IR drop | 3% | 0.058% (0.699 mV on VDD, 0.497 mV on VSS), fed at the 400 strap crossings | 0.058% |
+| Static IR drop | 3% | 0.039% (0.468 mV on VDD, 0.464 mV on VSS), fed at the 400 strap crossings | 0.039% |
 | DRC, LVS | no marker | no marker (main deck), LVS clean | no marker (main deck), LVS clean |
-| Spare cells | 3% of cell area, 100 um | 150 groups, 4.59% placed and 4.02% final, every cell within 100 um | rev A's groups. 31 cells used in rev B |
+| Spare cells | 3% of cell area, 100 um | 150 groups, 4.86% placed and 4.52% final, every cell within 100 um | rev A's groups. 31 cells used in rev B |
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
 | TopMetal2 | none drawn | no shape | no shape |
-| Power (sign-off goal 46.0 mW) | 46.0 mW | 59.5 mW at the typical corner, bench workload | 59.3 mW |
-| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20 control mutants). The survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
+| Mutants | 85% and 70% | 100% and 95% (19 of 20 control mutants). The survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
 Every figure except the outline's sizing comes from `make release` at
-0f9a119 (R26) on the layout that `make final` built at 487e83d from an empty
-build folder (R24). Sign-off's recorded figures are in runs/signoff.csv and
-runs/revb_signoff.csv. The power and standard-cell area goals belong to
-release 1.1, and release 1.0.1 was signed off with neither limited.
+e82ca10 (R30) on the layout that `make final` built at 08a3bc2 in two
+clones (R29), whose stage inputs are those of e82ca10. Sign-off's recorded
+figures are in runs/signoff.csv and runs/revb_signoff.csv, and the power
+and area by kind of cell in runs/r30_power_breakdown.txt.
 
 ## Status
 
-Release 1.0.1 is commit 0f9a119. It was signed off in run R26, in which rev A
-and rev B each ended `SIGNOFF PASS` with `--record` and with `--release` and
-passed every project check (runs/r26_release.rst). The signoff/pending list
-is empty, and the integration notes give the views' checksums. RTL freeze
-was declared on the RTL of 51d1626, and the outline is frozen: a die of
-2,370 by 1,580 um (3.745 mm2) around a core of 2,289.12 by 1,493.10 um.
-Release 1.1, which recovers clock tree power and standard-cell area, is in
-progress and is not yet signed off.
+**Release 1.1 is commit e82ca10.** Run R30, `make release` at e82ca10 on the
+layout that `make final` built at 08a3bc2 in two clones (R29), signed off
+rev A and rev B, each with `SIGNOFF PASS` under `--record` and `--release`,
+and ended `release: PASS` (runs/r30_release.rst). Both meet the goals of
+release 1.1: 45.37 mW against 46.0 mW, and 765,909 um2 of standard cells
+against 790,000 um2. Every project check passed, and the signoff/pending
+list is empty. The two clones of R29 wrote the same netlists, databases,
+DEF, GDS and SPEF files (`make compare-build`), and the integration notes
+give both revisions' view checksums.
+
+The outline is frozen since RTL freeze (the RTL of 51d1626): a die of 2,370
+by 1,580 um (3.745 mm2) around a core of 2,289.12 by 1,493.10 um. Release
+1.1 changed no RTL. It rebuilt the clock tree below the trunk's taps from
+small buffers sized for their own nets (21.7 mW of tree in release 1.0.1,
+9.4 mW in 1.1), hangs the bank clock gates from their taps, clocks the
+skew-balance delays of gated groups behind their gates, and lets one tie
+cell drive up to eight loads (7,480 tie cells down to 1,640). Release 1.1
+replaces release 1.0.1 as a pair: its rev B pairs only with its own rev A,
+because the base layers differ. Release 1.0.1 (commit 0f9a119, R26) and its
+checksums stay in doc/integration.rst for chips built on it.
 
 Rev B (the zero stop and the TIE_FAIL bit) is a patch in [eco/](eco) on a
 copy of the RTL and bench, and a metal-only ECO script on rev A's routed
 database (`make revb-layout`) with its own sign-off (signoff/zsu_revb.toml).
-Release 1.0.1's rev B was made on R24's layout by R25's release run.
 
-## Building release 1.0.1
+## Building a release
 
 Clone the repository, so that the build folder is empty, and run these on an
 otherwise idle machine at the Makefile's thread count of 6:
 
 ```
-git checkout 0f9a119
+git checkout e82ca10
 make final
 make release
 ```
 
-`make final` builds rev A's layout (2 h 38 min in R24, at 487e83d, whose
-stage inputs are those of 0f9a119). `make release` builds rev B on it, signs
-off both revisions with `--record` and `--release`, runs their checks and
-writes their views to build/zsu/handoff and build/zsu_revb/handoff (1 h
-27 min in R26). It must end with `release: PASS`.
+`make final` builds rev A's layout (1 h 53 min in R29, two builds side by
+side). `make release` builds rev B on it, signs off both revisions with
+`--record` and `--release`, runs their checks and writes their views to
+build/zsu/handoff and build/zsu_revb/handoff (1 h 11 min in R30). It must
+end with `release: PASS`. For release 1.0.1, check out 0f9a119 instead
+(`make final` took 2 h 38 min in R24 and `make release` 1 h 27 min in R26).
 
-In R25 rev A's release run failed `signoff`'s RTL comparison under load and
-passed when run again alone. Release 1.0.1's `make release` has not run in
-one piece from an empty build folder (only R20 did that, for release 1.0, in
-3 h 17 min). Two clones built the same layout at 6 threads (R24), but builds
-past placement with another thread count or environment were not compared.
+Two clones of 08a3bc2 built the same files at 6 threads in R29, from the
+netlist to the GDS and SPEF (`make compare-build`). Builds with another thread
+count or environment were compared up to placement only. In R25, release
+1.0.1's rev A release run failed `signoff`'s RTL comparison under load and
+passed when run again alone, so run a release on an otherwise idle machine.
 
 ## Tools
 
@@ -130,8 +142,19 @@ reuses a build folder whose inputs have not changed.
 
 ## Open items
 
-- The fast hold margin is small: +0.029 ns at lane 0's depth macro 0
-  (`B_DIN[2]`) in R26, against +0.056 ns in R20.
+- The fast hold margin is small: +0.014 ns at lane 1's depth macro 0
+  (`B_DIN[11]`) in R30 (+0.029 ns in R26). The routed ECO repairs hold to
+  0.08 ns on its own estimate, which read that path about 0.07 ns better
+  than the extraction after the reroute (R29), for a cause not found. With
+  the bank gates hung from their taps, that macro is clocked after the
+  launching flop at the fast corner.
+- The bank balance at the clock tree stage can leave a copy up to one stage
+  over its 0.18 ns target (0.273 ns in R30, review row CR-7), and its slew
+  repair stops at `sg13g2_buf_16` (two branch inputs at 0.134 ns in a trial,
+  CR-6). Neither broke a limit in R30.
+- The power goal of 46.0 mW is met with 0.6 mW to spare (45.37 mW in R30).
+  The flops' clock pins draw 14.4 mW of it whatever the tree, and no RTL
+  clock gating was added in release 1.1.
 - The routed ECO trims a bank copy that leads by more than 0.28 ns, but it
   cannot lengthen a short lead nor trim a copy whose least lead is under
   0.15 ns. The trim has acted only in a trial (R18T).
