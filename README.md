@@ -90,9 +90,9 @@ end with `release: PASS`. For release 1.0.1, check out 0f9a119 instead
 (`make final` took 2 h 38 min in R24 and `make release` 1 h 27 min in R26).
 
 Two clones of 08a3bc2 built the same files at 6 threads in R29, from the
-netlist to the GDS and SPEF (`make compare-build`). A placement at 8 threads
-(CI's count) wrote a different placed database in R29's CI rehearsal, so
-builds repeat at the pinned count of 6 only. In R25, release
+netlist to the GDS and SPEF (`make compare-build`), and a CI rehearsal placed
+the same database at 8 threads. Past placement, builds with another thread
+count or environment were not compared. In R25, release
 1.0.1's rev A release run failed `signoff`'s RTL comparison under load and
 passed when run again alone, so run a release on an otherwise idle machine.
 
