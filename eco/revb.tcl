@@ -82,6 +82,39 @@ foreach net [$block getNets] {
     }
 }
 
+# Record the wires of every net into an SRAM input
+# Rev B cannot add a hold buffer, so a rerouted SRAM input net keeps only the hold that rev A left. Each
+# such net's routed wire is kept as its encoding, so that the nets that the ECO reroutes can be listed.
+proc wire_code {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set code {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend code [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $code
+}
+proc sram_input_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
+            if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+set sram_wires_before {}
+dict for {name net} [sram_input_nets] {
+    dict set sram_wires_before $name [wire_code $net]
+}
+say "recorded the wires of [dict size $sram_wires_before] SRAM input nets"
+
 # Open the routing with rev A's layers and adjustments
 source $flow/route_setup.tcl
 global_route -start_incremental
@@ -848,6 +881,22 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $cells_befor
         ([llength [$block getInsts]] instances, [dict size $cells_before] before)"
 }
 say "all [dict size $cells_before] instances unchanged"
+
+# List every SRAM input net whose wire changed
+set rerouted {}
+dict for {name net} [sram_input_nets] {
+    if {![dict exists $sram_wires_before $name] || [dict get $sram_wires_before $name] ne [wire_code $net]} {
+        lappend rerouted [plain $name]
+    }
+}
+set channel [open $reports/revb_sram_nets.txt w]
+puts $channel "# SRAM input nets whose routed wire rev B changed, written by eco/revb.tcl"
+foreach name [lsort -dictionary $rerouted] {
+    puts $channel $name
+    say "SRAM input net $name rerouted"
+}
+close $channel
+say "[llength $rerouted] of [dict size $sram_wires_before] SRAM input nets rerouted, listed in $reports/revb_sram_nets.txt"
 
 write_db $output
 say "wrote $output"

@@ -45,6 +45,53 @@ proc zsu_eco_parasitics {odb stem} {
     zsu_eco_log "read parasitics of $odb"
 }
 
+# Report the SRAM input hold
+# Rev B cannot add a cell, so the hold that this ECO leaves at the SRAM inputs is all that rev B has. The
+# project's check holds them to 0.05 ns at every corner and mode. The ECO aims at sram_hold_target on its
+# own extraction after the reroute, which leaves 0.02 ns for rev B's reroute (R30's rev B read 2 ps less
+# than rev A at the worst pin). The slack is the least over both corners, with the test controls low and
+# free. Each pin under the target is listed.
+set sram_hold_target 0.07
+proc zsu_eco_sram_hold {when} {
+    set controls [get_ports {scan_en test_mode}]
+    set pins {}
+    foreach cell [get_cells -quiet *u_macro] {
+        if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -quiet [get_full_name $cell]/* -filter "direction == input"] {
+            if {![string match *_CLK [get_property $pin lib_pin_name]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no SRAM input pin found"
+    }
+    set worst 1e30
+    set short {}
+    foreach mode {func scan} {
+        if {$mode eq "func"} {
+            set_case_analysis 0 $controls
+        } else {
+            unset_case_analysis $controls
+        }
+        foreach pin $pins {
+            set slack [get_property $pin slack_min]
+            if {![string is double -strict $slack] || abs($slack) >= 1e6} continue
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < $::sram_hold_target} {
+                dict set short [get_full_name $pin] [expr {[dict exists $short [get_full_name $pin]] ? min($slack, [dict get $short [get_full_name $pin]]) : $slack}]
+            }
+        }
+    }
+    unset_case_analysis $controls
+    dict for {pin slack} $short {
+        puts [format "eco: %-6s SRAM input %s hold %.3f ns, under %.2f ns" $when $pin $slack $::sram_hold_target]
+    }
+    puts [format "eco: %-6s SRAM input hold %.3f ns at worst over %d pins, %d under %.2f ns" $when $worst \
+        [llength $pins] [dict size $short] $::sram_hold_target]
+    return $worst
+}
+
 # Report slack, design rules and antennas
 # Setup and hold are timed with the test controls held low, as in func mode. Hold is timed again with
 # them free, as the flow's combined mode does, which covers the scan shift paths too. The result names
@@ -64,6 +111,7 @@ proc zsu_eco_report {when} {
             dict set result $check [expr {min([dict get $result $check], $wns)}]
         }
     }
+    dict set result sram [zsu_eco_sram_hold $when]
     dict set result slew [sta::max_slew_violation_count]
     dict set result capacitance [sta::max_capacitance_violation_count]
     puts "eco: $when slew violations [dict get $result slew], capacitance violations [dict get $result capacitance]"
@@ -96,6 +144,21 @@ dict for {corner view} $views {
 }
 read_db $base
 source $flow/rc.tcl
+
+# Time the fast corner's estimated wires for hold
+# The fast corner serves hold alone here, and a net that the repair changes is timed on a placement
+# estimate until the round is extracted. The signal fit in rc.tcl comes from the worst setup paths, and on
+# R30's routed ECO round it put 1.22 times the extracted capacitance on the median net of 0.5 to 50 fF
+# (fast corner, 46,950 nets). An estimate over the extraction reads hold as better than it is: R30's
+# repair hung a hold buffer on load_depth_data[11], timed the flop's output net at 0.192 pF and the path to
+# lane 1's depth macro 0 at B_DIN[11] at 0.08 ns or more, and the extraction after the reroute read
+# 0.141 pF and +0.014 ns. The fast corner's estimate is scaled down by that median, so that a changed net
+# is as likely to read fast as slow.
+# The estimator keeps ohm and farad per metre, and set_wire_rc takes kohm and pF per um.
+set eco_hold_wire_scale [expr {1.0 / 1.22}]
+set eco_fast [sta::find_scene fast]
+set_wire_rc -corner fast -signal -resistance [expr {[est::wire_signal_resistance $eco_fast] * 1e-9}] \
+    -capacitance [expr {[est::wire_signal_capacitance $eco_fast] * 1e6 * $eco_hold_wire_scale}]
 zsu_eco_log "read $base"
 
 # Read the parasitics, then the constraints with the tree built
@@ -171,6 +234,9 @@ proc zsu_eco_rank {when file} {
             lappend failing $kind
         }
     }
+    if {[dict get $result sram] < $::sram_hold_target} {
+        lappend failing sram_hold
+    }
     foreach kind {slew capacitance antenna lead} {
         if {[dict get $result $kind] > 0} {
             lappend failing $kind
@@ -198,7 +264,8 @@ set setup_margin [expr {[info exists ::env(ZSU_ECO_SETUP_MARGIN)] ? $::env(ZSU_E
 
 # Repair hold to 0.08 ns on the estimate
 # The reroute after a round took 0.030 ns of hold at the SRAM inputs in R24 (+0.059 ns estimated, +0.029 ns
-# extracted), so a margin of 0.08 ns leaves about 0.05 ns after such a loss.
+# extracted). A round whose extraction leaves an SRAM input under sram_hold_target ranks as failing, so
+# that the next round repairs that pin on the extracted wires.
 set hold_margin [expr {[info exists ::env(ZSU_ECO_HOLD_MARGIN)] ? $::env(ZSU_ECO_HOLD_MARGIN) : 0.08}]
 
 # Record each cell's place and each net's pins

@@ -370,6 +370,25 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - sign-off DRC passed
      - 765,909
+   * - R31
+     - c44b929
+     - ``make signoff`` from a fresh clone with an empty build folder, 6
+       threads, idle machine, 1 h 19 min, every rev A stage rebuilt: ``SIGNOFF
+       PASS zsu: 30 passed`` (record check 16 of 16), ``check-project: PASS``,
+       ``power_breakdown: PASS (45.371 mW, 765909.04 um2 of standard
+       cells)``, ``handoff: 11 views``; the routed ECO's lines equal R29's,
+       and all eleven rev A view checksums, GDS and SPEF included, equal
+       release 1.1's in doc/integration.rst. Rev B was not rebuilt. The kit's
+       extra DRC rules were then run once on its rev A GDS (``--only drc``,
+       ``patience = 6``): five of the six groups ended with no marker, and the
+       latch-up group LU.c/LU.c1 had no result after 171 minutes of CPU
+     - 1,500 um
+     - +0.198 (sign-off)
+     - 0.00
+     - +0.014 (fast)
+     - 0
+     - main deck passed; extra rules: LU.c/LU.c1 unfinished
+     - 765,909
 
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.

@@ -5,8 +5,10 @@ set check::name review_checks
 
 set reach 100.0
 
-# Let the self-test raise the hold bound, never lower it
-set min_hold [expr {max(0.0, [check::env_or ZSU_MIN_HOLD 0.0])}]
+# Hold the SRAM inputs to 0.05 ns at every corner and mode
+# Rev B cannot add a cell, so the hold that rev A leaves at these pins is all that rev B has. The self-test
+# may raise the bound, never lower it.
+set min_hold [expr {max(0.05, [check::env_or ZSU_MIN_HOLD 0.05])}]
 
 # Run one session per corner and mode for the SRAM hold, and one for the tie bit's spares
 # Rev B has used those spares, so its layout is checked with ZSU_REVIEW_PARTS=sram_hold.
@@ -16,7 +18,7 @@ if {$part eq ""} {
     set sessions {}
     if {"sram_hold" in $parts} {
         foreach mode {func shift} {
-            foreach corner {slow fast} {
+            foreach corner {slow typ fast} {
                 lappend sessions [list ZSU_REVIEW sram_hold ZSU_MODE $mode ZSU_CORNER $corner]
             }
         }
