@@ -63,7 +63,7 @@ check-loop-slack:
 	ZSU_ODB=$(FINAL_ODB) ZSU_SPEF=$(FINAL_SPEF)slow ZSU_REPORT=$(CHECKS_WORK)/loop_slack/worst_path.txt \
 	    $(CHECKS_OPENROAD) $(CHECKS)/loop_slack.tcl
 
-# SRAM input hold at both corners, and the spares for the rev B tie bit
+# SRAM input hold of at least 0.05 ns at every corner and mode, and the spares for the rev B tie bit
 review-checks:
 	@mkdir -p $(CHECKS_WORK)
 	{ ZSU_ODB=$(FINAL_ODB) ZSU_SPEF_STEM=$(FINAL_SPEF) ZSU_REVIEW_PARTS="$(REVIEW_PARTS)" \
