@@ -429,6 +429,28 @@ VDD and 0.039% (0.464 mV) on VSS in rev A of R30, and no higher in rev B
 Your TopMetal2 straps and everything above them must stay within the rest of
 the chip's budget.
 
+Layout rules
+------------
+
+Sign-off's drc runs the kit's KLayout decks on the block's GDS and allows
+no marker: the main deck, and the kit's extra rules (its maximal rule set),
+which sign-off splits into six groups: the front-end, resistor, MIM, pad and
+seal rules (179 rules), the metal, via, fill and slot rules (88), and the
+latch-up rules LU.a, LU.d, LU.d1 and LU.c with LU.c1. The SRAMs are the
+kit's and are checked as black boxes, so every marker would lie in the
+block's own layout. Release 1.1's rev A and rev B passed the main deck in
+R30, and five of the six groups of extra rules with no marker in R32; see
+the README for LU.c and LU.c1. From release 1.2 on, the sign-off of each
+revision with ``--record`` in ``make signoff`` and ``make release`` runs the
+extra rules, and its drc line is the one in the release record. Sign-off's
+``--release`` runs leave the extra rules out at this size.
+
+Density is not checked. The block carries no metal or active fill of its
+own, and the chip fills around and over it. Fill the chip, the block's area
+included where your fill flow may, and judge the kit's density rules on the
+filled chip. The block's own densities of Activ, GatPoly and the metals were
+not measured.
+
 Scan
 ----
 
