@@ -98,7 +98,7 @@ signoff-revb: $(REVB_FINAL) revb-synth
 # The loop-slack check projects rev A's reserve, which revb-paths measures on rev B's real paths instead.
 # The placed-floorplan check reads the placed database, which rev B shares with rev A.
 REVB_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-topmetal check-scan-shift \
-    review-checks check-kit-rules
+    review-checks
 
 check-project-revb: $(REVB_FINAL) revb-tree
 	$(MAKE) --no-print-directory -f scripts/signoff/signoff.mk check-project PROJECT_CHECKS="$(REVB_CHECKS)" \

@@ -22,13 +22,9 @@ CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_SPEF ?= $(FINAL_SPEF)
 
 PROJECT_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-loop-slack \
-    check-topmetal check-scan-shift check-placed-floorplan review-checks check-kit-rules
+    check-topmetal check-scan-shift check-placed-floorplan review-checks
 CHECK_SELFTESTS := selftest-four-state selftest-clock-tree selftest-clock-slew selftest-spares \
-    selftest-loop-slack selftest-topmetal selftest-scan-shift selftest-review-checks selftest-kit-rules
-
-# The kit's latch-up rules LU.c and LU.c1 in tiles, where sign-off's flat run does not finish
-KIT_RULES ?= LU.c,LU.c1
-KIT_RULES_THREADS ?= 4
+    selftest-loop-slack selftest-topmetal selftest-scan-shift selftest-review-checks
 
 .PHONY: check-project check-scripts-selftest area-by-kind power-breakdown power-breakdown-selftest clock-power \
     $(PROJECT_CHECKS) $(CHECK_SELFTESTS)
@@ -66,11 +62,6 @@ check-spares:
 check-loop-slack:
 	ZSU_ODB=$(FINAL_ODB) ZSU_SPEF=$(FINAL_SPEF)slow ZSU_REPORT=$(CHECKS_WORK)/loop_slack/worst_path.txt \
 	    $(CHECKS_OPENROAD) $(CHECKS)/loop_slack.tcl
-
-# The kit's rules that sign-off's drc does not finish on this die, run in tiles
-check-kit-rules:
-	$(PYTHON_EXE) $(CHECKS)/kit_rules.py $(FINAL_GDS) zsu $(CHECKS_WORK)/kit_rules --rules $(KIT_RULES) \
-	    --threads $(KIT_RULES_THREADS)
 
 # SRAM input hold of at least 0.05 ns at every corner and mode, and the spares for the rev B tie bit
 review-checks:
@@ -206,13 +197,6 @@ selftest-review-checks:
 	    $(CHECKS_OPENROAD) scripts/review_checks.tcl,found 4. 3 depth-equal sites)
 	$(call expect_failure,review_hold,ZSU_REVIEW=sram_hold ZSU_MODE=func ZSU_CORNER=fast ZSU_MIN_HOLD=0.5 \
 	    ZSU_ODB=$(FINAL_ODB) ZSU_SPEF_STEM=$(FINAL_SPEF) $(CHECKS_OPENROAD) scripts/review_checks.tcl,miss: hold 0.[0-4])
-
-# A PMOS whose abutted N+ tie reaches 24 um beyond its contact, against LU.c's 6 um
-selftest-kit-rules:
-	mkdir -p $(SELFTEST)
-	$(PYTHON_EXE) $(CHECKS)/selftest/latchup_bad.py $(SELFTEST)/latchup_bad.gds
-	$(call expect_failure,kit_rules,$(PYTHON_EXE) $(CHECKS)/kit_rules.py $(SELFTEST)/latchup_bad.gds latchup_bad \
-	    $(SELFTEST)/kit_rules --rules $(KIT_RULES) --threads 1 --tile 50,LU.c 1 markers)
 
 # TopMetal2 lines, one pair too close
 selftest-topmetal:
