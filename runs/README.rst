@@ -389,6 +389,45 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - main deck passed; extra rules: LU.c/LU.c1 unfinished
      - 765,909
+   * - R32
+     - e82ca10 (R30's layout)
+     - sign-off's drc with the kit's extra rules (``--only drc``) on both
+       revisions of release 1.1, side by side on a loaded machine: rev B
+       ``PASS drc`` in 4 h 0 min, the latch-up group LU.c/LU.c1 taking
+       3 h 54 min; rev A: see r32_extra_rules.rst
+     - 1,500 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - extra rules: 0 markers
+     - 765,909
+   * - R33
+     - f4400c6
+     - the SRAM input hold gap of R30 read in the ECO's timer and in
+       sign-off's, and the changed routed ECO on R30's routed database at 4
+       threads: two rounds, every SRAM input at +0.079 ns or more on its
+       extraction
+     - 1,500 um
+     - +0.183 (ECO extraction)
+     - 0.00
+     - +0.076 (fast, ECO extraction)
+     - 0
+     - router 0
+     - n/a
+   * - R34
+     - f4400c6
+     - ``make final`` in two clones side by side, one from an empty build
+       folder: the same files, DEF, GDS and SPEF included; routed ECO in two
+       rounds; sign-off timing (``--only timing``) and the SRAM input hold
+       check on rev A and on rev B, made with ``make revb-layout``
+     - 1,500 um
+     - +0.183 (sign-off timing)
+     - 0.00
+     - +0.079 (fast, sign-off timing)
+     - 0
+     - router 0
+     - 766,040
 
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.
@@ -463,6 +502,14 @@ Records:
 * ``r30_power_breakdown.txt`` (R30): power and area by kind of cell of
   release 1.1's rev A, written by ``make power-breakdown`` in R30's
   ``--record`` run and copied here unchanged.
+* ``r32_extra_rules.rst`` (R32): the kit's extra DRC rules on both revisions
+  of release 1.1, by group, with their times.
+* ``r33_sram_input_hold.rst`` (R33): the cause of the SRAM input hold gap of
+  R30, the project's raised bound failing on R30's layout, and the changed
+  routed ECO's trial.
+* ``r34_two_clone_builds.rst`` (R34): release 1.2's layout from two clones,
+  file by file, its routed ECO, and the checks run on it before its release
+  run.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R30, written by ``make revb-xor`` and ``make

@@ -1,13 +1,13 @@
-R32 and R33: the SRAM input hold of release 1.1 and the routed ECO
-==================================================================
+R33: the SRAM input hold of release 1.1 and the routed ECO
+==========================================================
 
 Release 1.1 (R30) left +0.014 ns of fast-corner hold at lane 1's depth
 macro 0, ``B_DIN[11]``, and its routed ECO had estimated +0.081 ns for the
-worst endpoint after its repair. R32 reads that path in the ECO's timer and
-in sign-off's, and R33 runs the changed ECO on the same routed database.
+worst endpoint after its repair. R33 reads that path in the ECO's timer and
+in sign-off's, then runs the changed ECO on the same routed database.
 
-R32: where the ECO's figure came from
--------------------------------------
+Where the ECO's figure came from
+--------------------------------
 
 Every figure below is at the fast corner, func mode, on R30's build folder
 (the layout of R29, whose views' checksums equal those of release 1.1 in
@@ -127,7 +127,7 @@ with the test controls low or free, counts ``sram_hold`` as a failing check,
 and the next round repairs that pin on the extracted wires. 0.07 ns is the
 project's bound of 0.05 ns plus 0.02 ns for rev B's reroute: rev B read
 2 ps less than rev A at the worst pin in R30, and a rerun of rev B's ECO on
-R30's rev A (two threads, R33) rerouted none of the 1,130 nets into an SRAM
+R30's rev A (two threads) rerouted none of the 1,130 nets into an SRAM
 input, so that loss comes from coupling to the rerouted nets beside them.
 
 The project's check (``make review-checks``, part ``sram_hold``) now holds
@@ -146,12 +146,12 @@ those for each macro left out)::
    review_checks: miss: hold 0.042 ns at gen_lane[1].u_lane.gen_bank[0].gen_depth[1].u_depth.u_macro/B_DIN[2]
    review_checks: sram_hold shift fast FAIL (SRAM input hold shift fast: worst 0.014 ns over 592 timed pins, 2800 tied; 2 misses)
 
-R33: the changed ECO on R30's routed database
----------------------------------------------
+The changed ECO on R30's routed database
+----------------------------------------
 
 f4400c6's ``flow/eco.tcl`` ran on R30's routed database before the ECO
 (``5_route_drt.odb``) in a scratch folder, at four threads, beside the
-extra-rule DRC runs of release 1.1 (four to eight KLayout processes), from
+extra-rule DRC runs of release 1.1 (R32, four to eight KLayout processes), from
 23:33 to 01:00. Thread count and load differ from a build, so its routes are
 not those of a build at six threads; it judges the method.
 
