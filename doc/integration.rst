@@ -439,8 +439,8 @@ seal rules (179 rules), the metal, via, fill and slot rules (88), and the
 latch-up rules LU.a, LU.d, LU.d1 and LU.c with LU.c1. The SRAMs are the
 kit's and are checked as black boxes, so every marker would lie in the
 block's own layout. Release 1.1's rev A and rev B passed the main deck in
-R30, and five of the six groups of extra rules with no marker in R32; see
-the README for LU.c and LU.c1. From release 1.2 on, the sign-off of each
+R30, and the extra rules with no marker in R32, where the latch-up rules LU.c
+and LU.c1 took 4 hours. From release 1.2 on, the sign-off of each
 revision with ``--record`` in ``make signoff`` and ``make release`` runs the
 extra rules, and its drc line is the one in the release record. Sign-off's
 ``--release`` runs leave the extra rules out at this size.

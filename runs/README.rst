@@ -392,9 +392,9 @@ shown before any hold repair, which happens after the clock tree.
    * - R32
      - e82ca10 (R30's layout)
      - sign-off's drc with the kit's extra rules (``--only drc``) on both
-       revisions of release 1.1, side by side on a loaded machine: rev B
-       ``PASS drc`` in 4 h 0 min, the latch-up group LU.c/LU.c1 taking
-       3 h 54 min; rev A: see r32_extra_rules.rst
+       revisions of release 1.1, side by side on a loaded machine: ``PASS
+       drc`` on both, 862 rules, no marker, rev A in 4 h 7 min and rev B in
+       4 h 0 min; the latch-up group LU.c/LU.c1 took 4 h 0 min and 3 h 54 min
      - 1,500 um
      - n/a
      - n/a

@@ -70,16 +70,19 @@ from the start of the runs (23:29:49) to each report file:
      - 0, 0
    * - extra4
      - LU.c, LU.c1
-     - see below
+     - 4 h 0 min
      - 3 h 54 min
-     - see below, 0
+     - 0, 0
 
-Rev B's run ended::
+The two runs ended::
+
+   PASS  drc          3 of 3 items passed, 14797 s
+   SIGNOFF PARTIAL zsu_extra (not signed off): 1 passed; not run: ...
 
    PASS  drc          3 of 3 items passed, 14432 s
    SIGNOFF PARTIAL zsu_revb_extra (not signed off): 1 passed; not run: ...
 
-with the items ``gds/wires`` (0 shapes of the database missing from the
+rev A after 4 h 7 min and rev B after 4 h 0 min, each with the items ``gds/wires`` (0 shapes of the database missing from the
 GDS), ``gds/cells`` (0 cells differ) and ``deck`` (862 KLayout rules run),
 and the notes that the SRAMs are black boxes and that density was not
 checked.
@@ -88,7 +91,7 @@ LU.c and LU.c1 are the slowest: each grows the contacts of the abutted well
 ties by 6 um inside the active area, in steps of 0.21 um, over the whole die.
 The other groups took 14 minutes to 2 hours. The signoff configurations now
 set ``extra_rules = true`` with ``patience = 3``, which gives each KLayout
-run 9 hours, 2.3 times LU.c's 3 h 54 min.
+run 9 hours, 2.25 times LU.c's 4 h 0 min.
 
 Trials outside sign-off
 -----------------------

@@ -2,8 +2,8 @@ include = ["signoff/zsu.limits.toml", "signoff/zsu_power.toml"]
 design = "design.json"
 # The decks and the equivalence proof on a 2.4 by 1.6 mm die run past the stock time-outs
 # Sign-off gives each KLayout run of this die 180 minutes times patience. The slowest, the kit's latch-up
-# rules LU.c and LU.c1, took 3 h 54 min in R32 (release 1.1, both revisions side by side on a loaded
-# machine), so patience = 3 leaves 9 h, 2.3 times that.
+# rules LU.c and LU.c1, took 4 h 0 min in R32 (release 1.1's rev A, both revisions side by side on a loaded
+# machine), so patience = 3 leaves 9 h, 2.25 times that.
 patience = 3
 
 # Routed database by default
@@ -13,7 +13,7 @@ database = "build/zsu/final.odb"
 
 # Run the kit's main DRC deck and its extra rules
 # The extra rules add about 4 hours to a sign-off run: in R32 five of their six groups took 14 minutes to
-# 2 hours, and LU.c with LU.c1 3 h 54 min. The --release runs of over 10,000 cells leave them out, so the
+# 2 hours, and LU.c with LU.c1 3 h 54 min to 4 h 0 min. The --release runs of over 10,000 cells leave them out, so the
 # drc line of the --record run is the one that judges them in a release. Density is not checked, because
 # the block carries no fill (doc/integration.rst).
 [decks]

@@ -31,22 +31,56 @@ records and [release history](runs/history.rst) in [runs/](runs).
 | Clock-pin slew | 150 ps at the typical corner | 78.8 ps | 78.8 ps |
 | Slew, capacitance, fanout | Liberty's | no miss | no miss |
 | Static IR drop | 3% | 0.039% (0.468 mV on VDD, 0.464 mV on VSS), fed at the 400 strap crossings | 0.039% |
-| DRC, LVS | no marker | no marker (main deck), LVS clean | no marker (main deck), LVS clean |
+| DRC, LVS | no marker | no marker (main deck, R30), LVS clean. The kit's extra rules, LU.c and LU.c1 included: no marker (`PASS drc`, 862 rules, R32) | no marker (main deck, R30), LVS clean. The kit's extra rules: no marker (`PASS drc`, R32) |
+| SRAM input hold (project check `review-checks`, from release 1.2) | 0.05 ns at every corner and mode | +0.014 ns fast at lane 1's depth macro 0 `B_DIN[11]`: under the bound, which release 1.1 predates (R33) | +0.012 ns fast (R30) |
 | Spare cells | 3% of cell area, 100 um | 150 groups, 4.86% placed and 4.52% final, every cell within 100 um | rev A's groups. 31 cells used in rev B |
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
 | TopMetal2 | none drawn | no shape | no shape |
 | Mutants | 85% and 70% | 100% and 95% (19 of 20 control mutants). The survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
-Every figure except the outline's sizing comes from `make release` at
-e82ca10 (R30) on the layout that `make final` built at 08a3bc2 in two
-clones (R29), whose stage inputs are those of e82ca10. Sign-off's recorded
-figures are in runs/signoff.csv and runs/revb_signoff.csv, and the power
-and area by kind of cell in runs/r30_power_breakdown.txt.
+Every figure except the outline's sizing, the extra DRC rules and the SRAM
+input hold row comes from `make release` at e82ca10 (R30) on the layout
+that `make final` built at 08a3bc2 in two clones (R29), whose stage inputs
+are those of e82ca10. Sign-off's recorded figures are in runs/signoff.csv
+and runs/revb_signoff.csv, and the power and area by kind of cell in
+runs/r30_power_breakdown.txt. R32 ran sign-off's drc with the kit's extra
+rules on R30's GDS files (runs/r32_extra_rules.rst); R33 ran the raised
+SRAM input hold check on R30's layout (runs/r33_sram_input_hold.rst).
+
+Release 1.2's layout, built at f4400c6 in two clones (R34,
+runs/r34_two_clone_builds.rst), has not been through `make release` yet.
+Checks run on it so far: sign-off timing (`--only timing`) passed with
++0.183 ns of setup and +0.079 ns of hold; the SRAM inputs hold +0.241,
++0.168 and +0.079 ns at the slow, typical and fast corners in rev A and
++0.243, +0.167 and +0.081 ns in rev B (func; shift the same or better);
+sign-off's power and size read 45.375 mW and 766,040 um2 against the goals of
+46.0 mW and 790,000 um2.
 
 ## Status
 
-**Release 1.1 is commit e82ca10.** Run R30, `make release` at e82ca10 on the
+**Release 1.1 (commit e82ca10) is the signed-off release. Release 1.2 is
+built but not signed off:** its layout stands at f4400c6 (R34), and its
+`make release` has not run. Release 1.2 makes two changes for a tapeout
+hand-off:
+
+- Both sign-off configurations run the kit's extra DRC rules
+  (`extra_rules = true`), so `make signoff` and each revision's `--record`
+  sign-off in `make release` judge them on every build. The `--release`
+  runs leave them out at this size, so the `--record` run's drc line is the
+  one for the release record. On release 1.1, R32 ran them: both revisions
+  passed with no marker, and the slowest group, the latch-up rules LU.c and
+  LU.c1, took 4 h 0 min.
+- The project's SRAM input hold check fails below +0.05 ns at every corner
+  and mode, in rev A and rev B. Release 1.1 reads +0.014 ns, so it fails the
+  raised check. The cause was found (R33): the routed ECO's hold repair had
+  timed the nets that it changed on a placement estimate that lay 33% over
+  the extraction after the reroute, which is optimistic for hold. The ECO
+  now times its fast corner's estimated wires at the extraction's median,
+  judges every SRAM input on its own extraction after each reroute, and
+  runs another round while one is under 0.07 ns. In R34 it took two rounds.
+
+Release 1.1's sign-off: run R30, `make release` at e82ca10 on the Run R30, `make release` at e82ca10 on the
 layout that `make final` built at 08a3bc2 in two clones (R29), signed off
 rev A and rev B, each with `SIGNOFF PASS` under `--record` and `--release`,
 and ended `release: PASS` (runs/r30_release.rst). Both meet the goals of
@@ -89,8 +123,21 @@ build/zsu/handoff and build/zsu_revb/handoff (1 h 11 min in R30). It must
 end with `release: PASS`. For release 1.0.1, check out 0f9a119 instead
 (`make final` took 2 h 38 min in R24 and `make release` 1 h 27 min in R26).
 
-Two clones of 08a3bc2 built the same files at 6 threads in R29, from the
-netlist to the GDS and SPEF (`make compare-build`), and a CI rehearsal placed
+For release 1.2, check out the last commit of main. Its layout's stage
+inputs are those of f4400c6, and `make final` took 2 h 16 min from an empty
+build folder beside a second build (R34). The routed ECO runs a second round
+where an SRAM input is short, which added 22 minutes in R34. The extra DRC
+rules make each `--record` sign-off's drc take about 4 hours (4 h 7 min and
+4 h 0 min for release 1.1's two revisions in R32, on a loaded machine), so `make signoff` takes
+about 4 hours, and `make release`, which runs both revisions' sign-off side
+by side, an estimated 4.5 to 5 hours; it has not run yet. Run `make final`
+in one session and `make release` in the next, from the same build folder:
+each stage depends on its inputs' content, so a fresh checkout of the same
+commit reuses the layout.
+
+Two clones of 08a3bc2 built the same files at 6 threads in R29, and two of
+f4400c6 in R34, from the netlist to the GDS and SPEF (`make compare-build`),
+and a CI rehearsal placed
 the same database at 8 threads. Past placement, builds with another thread
 count or environment were not compared. In R25, release
 1.0.1's rev A release run failed `signoff`'s RTL comparison under load and
@@ -120,7 +167,7 @@ The test command is `make ci`, which CI runs on every landing.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make final` | clock tree, route, routed ECO, final database, GDS and parasitics |
-| `make signoff` | everything above, the complete `signoff run`, the project checks and the hand-off views |
+| `make signoff` | everything above, the complete `signoff run` (about 4 hours with the kit's extra DRC rules), the project checks and the hand-off views |
 | `make handoff` | rev A's GDS, abstract LEF, Liberty at three corners, scan netlist, SPEF and the SDC of both modes |
 | `make revb-bench` | the bench on the rev B copy of the RTL (build/revb/tree) |
 | `make revb-layout` | the rev B metal-only ECO on rev A's routed database, its GDS and parasitics |
@@ -143,12 +190,18 @@ reuses a build folder whose inputs have not changed.
 
 ## Open items
 
-- The fast hold margin is small: +0.014 ns at lane 1's depth macro 0
-  (`B_DIN[11]`) in R30 (+0.029 ns in R26). The routed ECO repairs hold to
-  0.08 ns on its own estimate, which read that path about 0.07 ns better
-  than the extraction after the reroute (R29), for a cause not found. With
-  the bank gates hung from their taps, that macro is clocked after the
-  launching flop at the fast corner.
+- Release 1.2 has not been through `make release`. Its layout passed
+  sign-off timing, the SRAM input hold check and the power and size goals
+  (R34), but not the complete sign-off, the project checks of the release or
+  the extra DRC rules on its own GDS.
+- Release 1.1 holds +0.014 ns at lane 1's depth macro 0 (`B_DIN[11]`) at the
+  fast corner, under the project's raised bound of 0.05 ns. Release 1.2's
+  ECO leaves +0.079 ns (R34). The ECO still times the nets that it changes
+  on a placement estimate whose spread is wide (R33: a changed net read
+  0.098 pF against 0.064 pF extracted), so a second round may stay needed.
+- With the extra DRC rules on, `make signoff` takes about 4 hours, most of
+  it in the kit's latch-up rules LU.c and LU.c1, which sign-off runs flat on
+  one thread.
 - The bank balance at the clock tree stage can leave a copy up to one stage
   over its 0.18 ns target (0.273 ns in R30, review row CR-7), and its slew
   repair stops at `sg13g2_buf_16` (two branch inputs at 0.134 ns in a trial,
@@ -172,8 +225,8 @@ reuses a build folder whose inputs have not changed.
 - The evaluator fan-out trees cover the capture and Booth digit nets only.
   Other wide nets, such as one behind a decode gate (R23), are still split
   into serial chains of small buffers.
-- The kit's extra DRC rules are not run, because they ran past 90 minutes on
-  this die. The sign-off DRC does not check density.
+- The sign-off DRC does not check density, because the block carries no
+  fill (doc/integration.rst).
 - The crossings check takes the raw `ahb_hresetn` on the address-phase flops
   because the fabric releases it in step with `ahb_hclk`, and the SDC times
   that reset by `set_max_delay` alone.
