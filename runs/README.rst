@@ -516,6 +516,10 @@ summary and spare map of R30, written by ``make revb-xor`` and ``make
 revb-spare-map`` and copied here unchanged. The versions of R8B, R13 and R20
 are in the history of these files.
 
+``r34_routed.png`` is the final layout of R34's first clone, release 1.2's
+layout, written by ``make final`` as build/zsu/final.png and reduced the
+same way as the pictures below.
+
 ``placed.png`` is the placed layout and ``routed.png`` the final layout of
 R29's first clone, the layout of release 1.1 (R30). ``make final`` wrote
 the final picture as build/zsu/final.png, and ``make layout-image`` the
