@@ -80,7 +80,11 @@ hand-off:
   judges every SRAM input on its own extraction after each reroute, and
   runs another round while one is under 0.07 ns. In R34 it took two rounds.
 
-Release 1.1's sign-off: run R30, `make release` at e82ca10 on the Run R30, `make release` at e82ca10 on the
+Release 1.2's ECO adds hold buffers, so its base layers differ from release
+1.1's, and once signed off it will replace release 1.1 as a pair. Until then
+release 1.1 and its checksums in doc/integration.rst stand.
+
+Release 1.1's sign-off: run R30, `make release` at e82ca10 on the
 layout that `make final` built at 08a3bc2 in two clones (R29), signed off
 rev A and rev B, each with `SIGNOFF PASS` under `--record` and `--release`,
 and ended `release: PASS` (runs/r30_release.rst). Both meet the goals of
