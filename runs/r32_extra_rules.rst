@@ -10,7 +10,10 @@ The layout is R30's build folder (the layout of R29, built at 08a3bc2 and
 signed off at e82ca10). Its views were not rebuilt: the rev A and rev B GDS
 files' checksums equal release 1.1's in doc/integration.rst
 (``baa68502...`` and ``38bf78ba...``), and R31 had rebuilt rev A of release
-1.1 file for file.
+1.1 file for file. Rev B was rebuilt afterwards: ``make revb-layout`` at
+e82ca10 in a third clone, on a copy of R30's rev A database (4 threads,
+03:52 to 04:13), wrote a GDS with the same checksum (``38bf78ba...``), and
+the same DEF and three SPEF files as R30's rev B.
 
 Each revision ran ``signoff run`` from a copy of its sign-off configuration
 with ``extra_rules = true`` and ``patience = 60``, ``--only drc``, ``-j 6``
