@@ -166,3 +166,37 @@ not run on this layout yet.
        - +0.244 ns
        - +0.167 ns
        - +0.081 ns
+
+* Sign-off's drc with the kit's extra rules (``--only drc``, a copy of each
+  revision's configuration with ``extra_rules = true``, own ``--out``), on
+  the first clone's rev A and rev B, side by side from 03:20 with little
+  else running after 04:15. When this record was written (05:05) these runs
+  had ended with no marker on either revision, times from the runs' start
+  at 03:26:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 50 25 25
+
+     * - group
+       - rev A
+       - rev B
+     * - LU.d
+       - 15 min, 0
+       - 16 min, 0
+     * - LU.a
+       - 18 min, 0
+       - 18 min, 0
+     * - main deck (wells, front end, back end)
+       - 31 min, 0
+       - 32 min, 0
+     * - 88 metal, via, fill and slot rules
+       - 34 min, 0
+       - 35 min, 0
+     * - LU.d1
+       - 47 min, 0
+       - 47 min, 0
+
+  The front-end group (179 rules) and LU.c with LU.c1 were still running,
+  and LU.c cannot end before this session does (about 4 hours in R32). These
+  runs are no sign-off of release 1.2; its ``make release`` runs them again.
