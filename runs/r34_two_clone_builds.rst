@@ -170,9 +170,8 @@ not run on this layout yet.
 * Sign-off's drc with the kit's extra rules (``--only drc``, a copy of each
   revision's configuration with ``extra_rules = true``, own ``--out``), on
   the first clone's rev A and rev B, side by side from 03:20 with little
-  else running after 04:15. When this record was written (05:05) these runs
-  had ended with no marker on either revision, times from the runs' start
-  at 03:26:
+  else running after 04:15. By 05:27 these runs had ended with no marker on
+  either revision, times from the runs' start at 03:26:
 
   .. list-table::
      :header-rows: 1
@@ -196,7 +195,10 @@ not run on this layout yet.
      * - LU.d1
        - 47 min, 0
        - 47 min, 0
+     * - 179 front-end, device, pad and seal rules
+       - 2 h 0 min, 0
+       - 2 h 0 min, 0
 
-  The front-end group (179 rules) and LU.c with LU.c1 were still running,
+  LU.c with LU.c1 was still running,
   and LU.c cannot end before this session does (about 4 hours in R32). These
   runs are no sign-off of release 1.2; its ``make release`` runs them again.
