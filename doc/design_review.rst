@@ -34,7 +34,7 @@ Plan review
        after the last write has landed.
      - ``+test=workload`` and ``+test=tile_boundary`` with the last seven
        beats of a tile on distinct pairs, on RTL, and gate-level simulation
-       of the same runs in the sign-off run (planned)
+       of the same runs in the sign-off run
    * - DR-2
      - Two faces on one pair, six beats apart. The first writes ``stencil``
        and ``mode`` at the edge at which the second reads them, so the whole
@@ -122,8 +122,7 @@ Plan review
      - Group positions are computed from the free area, pockets included,
        and a script checks the 100 um rule.
      - spare coverage script on the placed and the final database, seen to
-       fail once with a group removed (``make check-scripts-selftest``); the
-       run on a database with spares is planned
+       fail once with a group removed (``make check-scripts-selftest``)
    * - DR-10
      - A face anchored at the even pixel's center in 24 unsigned bits can
        be out of range there while the odd pixel's samples are in range.
@@ -155,7 +154,7 @@ Plan review
      - lesser
      - Evaluation takes two stages, compare and select share one, and the
        write stays at A+7.
-     - setup at the slow corner in the sign-off run (planned)
+     - setup at the slow corner in the sign-off run
    * - DR-14
      - The six-row stack fitted the trial core only for a narrow range of
        cell area.

@@ -374,8 +374,9 @@ must follow these rules:
        set. Clearing ENABLE lets the current tile finish.
    * - tile hub
      - Loads 768 beats per tile in pair order. Explicit pixels must be loaded
-       split (SPLIT = 1), and PLANES must never be 3. Either fault sets
-       STATUS.LOAD_ERR. Takes 256 unload beats per tile.
+       split (SPLIT = 1), and a planar pixel's PLANES must never be 3. Either
+       fault sets STATUS.LOAD_ERR. Takes 256 unload beats per tile, each
+       without waiting for the shading link.
    * - rasterizer
      - Sends the tile's faces while ``rast_ready`` is high. Ends every tile
        with a beat that carries the last-of-tile flag, with zero coverage if
@@ -383,8 +384,9 @@ must follow these rules:
        face at the even pixel's center as a 26-bit signed depth, with slopes
        in depth units per 1/16 pixel.
    * - shading
-     - Takes 64 mask beats per tile. Their order against the unload beats is
-       free.
+     - Takes 64 mask beats per tile, each without waiting for the unload
+       link. Their order against the unload beats is free within the bounds
+       of the interface, section "Unload and mask beats".
 
 Two units on alternate tiles
 ----------------------------
@@ -396,7 +398,7 @@ that tile. Feed both from the same ``core_clk`` tap, so that one set of port
 budgets holds for both.
 
 Each unit spends at least 768 + F + 256 cycles on a tile of F face beats
-(LOAD, RUN and OUTPUT), plus a few cycles for DRAIN and the phase changes.
+(LOAD, RUN and OUTPUT), plus 18 cycles for DRAIN and the phase changes.
 With the two units alternating, one unit's RUN hides the other's LOAD and
 OUTPUT only when F is about 1,024 or more. For smaller tiles the hub links
 set the rate at about one tile per (1,024 + F) / 2 cycles, assuming the hub

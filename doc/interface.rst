@@ -91,24 +91,33 @@ tiles.
    * - IDLE
      - 0
      - Nothing is accepted. When CTRL.ENABLE is 1, the unit copies CTRL and
-       SAMPLE_POS into its working copies and enters LOAD. This step is
-       called LOAD start.
+       SAMPLE_POS into its working copies and enters LOAD at the next
+       ``core_clk`` edge. This step is called LOAD start.
    * - LOAD
      - 1
-     - ``hub_ld_ready`` is high until the 768th load beat of the tile has
-       moved.
+     - ``hub_ld_ready`` rises at the second ``core_clk`` edge after the edge
+       that sets ENABLE, or that enters IDLE with ENABLE at 1, so the first
+       load beat can move at the third. It is high until the 768th load beat
+       of the tile has moved.
    * - RUN
      - 2
-     - Starts once the last load write has landed. ``rast_ready`` is high
-       until a beat with the last-of-tile flag moves.
+     - Starts once the last load write has landed. ``rast_ready`` rises at
+       the second edge after the edge at which the 768th load beat moves, so
+       the first face beat can move at the third. It is high until a beat
+       with the last-of-tile flag moves.
    * - DRAIN
      - 3
      - Waits until the stencil writes of every face have landed.
    * - OUTPUT
      - 4
      - Reads every pair once and sends 256 unload beats and 64 mask beats.
-       The phase ends when both links have sent their last beat. The unit
-       then returns to IDLE and counts the tile in TILE_COUNT.
+       ``hub_ul_valid`` rises at the 13th edge after the edge at which the
+       last-of-tile beat moves, and ``shd_valid`` at the 16th, with
+       ``LANES = 2``; each rises one edge later with ``LANES = 1``. The phase
+       ends when both links have sent their last beat. The unit then returns
+       to IDLE and counts the tile in TILE_COUNT, at the 270th edge after the
+       last-of-tile beat (271st with ``LANES = 1``) when both links are ready
+       throughout.
 
 ``rast_ready`` is low outside RUN, and ``hub_ld_ready`` is low outside LOAD,
 so a load and a face never meet. The rasterizer must end every tile with a
@@ -117,8 +126,8 @@ ended with one beat whose coverage is zero, which changes nothing.
 
 With ``LANES = 2`` the unit takes one face beat (one pixel pair, eight
 samples) in every cycle of RUN, including back-to-back beats on the same
-pair. With ``LANES = 1`` the ready is cleared by every acceptance, so the
-unit takes one beat every second cycle.
+pair. With ``LANES = 1`` the ready is low for one cycle after every
+acceptance, so the unit takes at most one beat every second cycle.
 
 Tile, pixels and samples
 ------------------------
@@ -168,9 +177,9 @@ Each pixel is described by a 16-bit mode word, four 32-bit depth words and a
      - 0 planar, 1 explicit
    * - 2:1
      - PLANES
-     - planar form only: 0 no surface (every sample stores depth
-       2^24 - 1), 1 or 2 planes; 3 is taken as 2 and flagged in
-       STATUS.LOAD_ERR
+     - ignored in explicit form; in planar form 0 no surface (every
+       sample stores depth 2^24 - 1), 1 or 2 planes; 3 is taken as 2 and
+       flagged in STATUS.LOAD_ERR
    * - 6:3
      - SLOT
      - bit 3 + s is sample s's plane slot (0 or 1) in planar form
@@ -207,8 +216,8 @@ hub must load slot bits of 0 in such a pixel.
    * - case
      - content
    * - planar, SPLIT = 0 (compressed)
-     - byte p (bits 8p+7:8p) is the count of every sample whose slot is p;
-       bytes 2 and 3 are not read
+     - byte p (bits 8p+7:8p) is the count of every sample whose slot is p,
+       whatever PLANES is; bytes 2 and 3 are not read
    * - planar, SPLIT = 1
      - byte s is the count of sample s
    * - explicit
@@ -312,9 +321,11 @@ Unload and mask beats
 OUTPUT sends 256 unload beats in order of pair index, with the layout of
 load beat 3p+2 and zeros in the other bits. It also sends 64 mask beats. Mask
 beat k carries the pixels 8k to 8k+7 in raster order (pixel index
-``y * 32 + x``), and bit 4i + s is sample s of pixel 8k + i. The two links are
-independent, so either may run ahead of the other, and the order between
-them is free.
+``y * 32 + x``), and bit 4i + s is sample s of pixel 8k + i. The unit reads
+each pair once and buffers a few beats, so the unload link runs at most 12
+pairs ahead of the pairs in the mask beats sent, and the mask beats at most 6
+pairs ahead of the unload beats sent. Neither receiver may wait for the other
+link. Within these bounds the order between the links is free.
 
 Registers
 ---------
@@ -366,9 +377,9 @@ nothing. An unmapped address reads 0 and ignores writes.
      - BEAT_COUNT
      - RO
      - 0
-     - bits 15:0 face beats accepted since the last LOAD start, so with
-       ENABLE held at 1 a finished tile's count is cleared as the next tile
-       starts
+     - bits 15:0 face beats accepted since the last LOAD start, wrapping,
+       so with ENABLE held at 1 a finished tile's count is cleared as the
+       next tile starts
 
 CTRL and SAMPLE_POS act through the working copies taken at LOAD start. A
 write in mid-tile therefore changes nothing in the current tile, and clearing
@@ -380,8 +391,8 @@ Access timing
 
 The registers live in the core domain. Each word access crosses from
 ``ahb_hclk`` by a four-phase handshake, and a master must wait for
-HREADYOUT. The request is raised at the first edge of the data phase. It
-then crosses four two-flop synchronizers in turn: the request into the core
+HREADYOUT. The request is raised at the edge that ends the first cycle of
+the data phase. It then crosses four two-flop synchronizers in turn: the request into the core
 domain, which executes the access at the third ``core_clk`` edge after the
 request changes, the acknowledge back, which drops the request at the third
 ``ahb_hclk`` edge, the fall of the request, and the fall of the
@@ -443,7 +454,9 @@ the register handshake see it.
     contents are not cleared. A tile that was in progress is abandoned, and
     the next tile starts with a full LOAD. An AHB access that finds the core
     in reset ends with an ERROR response and changes no register. An access
-    during which the core reset is asserted ends with an ERROR response too,
+    whose address phase is taken two or more ``ahb_hclk`` cycles after
+    ``core_rst_n`` falls, while the core is in reset, ends with ERROR before
+    its request is raised. An access during which the core reset is asserted ends with an ERROR response too,
     except when the reset is asserted within the last five ``ahb_hclk``
     cycles before the response, which is too late for the synchronizer to
     show it. That access may end OKAY, with the data of a read taken before
