@@ -26,7 +26,7 @@ PROJECT_CHECKS := check-four-state check-clock-tree check-clock-slew check-spare
 CHECK_SELFTESTS := selftest-four-state selftest-clock-tree selftest-clock-slew selftest-spares \
     selftest-loop-slack selftest-topmetal selftest-scan-shift selftest-review-checks
 
-.PHONY: check-project check-scripts-selftest area-by-kind power-breakdown power-breakdown-selftest clock-power \
+.PHONY: check-project check-scripts-selftest reset-window area-by-kind power-breakdown power-breakdown-selftest clock-power \
     $(PROJECT_CHECKS) $(CHECK_SELFTESTS)
 
 # Run every check and count the verdicts
@@ -70,6 +70,12 @@ review-checks:
 	    $(CHECKS_OPENROAD) scripts/review_checks.tcl 2>&1; \
 	    echo $$? > $(CHECKS_WORK)/review_checks.status; } | tee $(CHECKS_WORK)/review_checks.txt
 	@test "$$(cat $(CHECKS_WORK)/review_checks.status)" -eq 0
+
+# Scan-shift release window of core_rst_n at each corner, for the interface's "Resets" section
+reset-window:
+	@mkdir -p $(CHECKS_WORK)
+	ZSU_ODB=$(FINAL_ODB) ZSU_SPEF_STEM=$(FINAL_SPEF) $(CHECKS_OPENROAD) scripts/reset_window.tcl \
+	    | tee $(CHECKS_WORK)/reset_window.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Cell area by kind after placement, clock tree and routing
 area-by-kind:
