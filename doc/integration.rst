@@ -10,15 +10,16 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R30 come from run R30, the release run of release 1.1. R30
-signed off the final layout that R29 built at 08a3bc2 in two clones, which
-wrote the same files, and the rev B layout that R30 made from it. Both
-revisions passed the complete sign-off (``SIGNOFF PASS``) with ``--record``
-and with ``--release``, and every project check. Rev B's layers below Metal1
-match those of rev A. Release 1.1 replaces release 1.0.1 (R26) as a pair:
-its base layers differ from release 1.0.1's, so its rev B pairs only with its
-own rev A. Release 1.0.1's checksums are kept under `Hand-off views`_ for
-chips built on it.
+Figures marked R35 come from run R35, the release run of release 1.2
+(2c852a1), and those marked R30 from release 1.1's. R35 built the layout
+from an empty build folder (the same files as R34's two clones), made rev B
+from it, and signed off both revisions (``SIGNOFF PASS``) with ``--record``,
+the kit's extra DRC rules included, and with ``--release``, with every
+project check passed. Rev B's layers below Metal1 match those of rev A.
+Release 1.2 replaces release 1.1 as a pair: its routed ECO added hold
+buffers, so its base layers differ from release 1.1's, and its rev B pairs
+only with its own rev A. The checksums of releases 1.1 and 1.0.1 are kept
+under `Hand-off views`_ for chips built on them.
 
 Ports by edge
 -------------
@@ -294,9 +295,9 @@ their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
 against that view. ``make check-clock-tree`` measured the extracted final
-database of release 1.1 in R30:
+database of release 1.2 in R35:
 
-.. list-table:: ``core_clk`` tree of release 1.1 (R30)
+.. list-table:: ``core_clk`` tree of release 1.2 (R35)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -305,20 +306,22 @@ database of release 1.1 in R30:
      - skew
      - bank lead
    * - slow
-     - 2.551 ns
-     - 0.438 ns
+     - 2.548 ns
+     - 0.436 ns
      - 0.102 to 0.273 ns
    * - typical
-     - 1.615 ns
-     - 0.282 ns
-     - 0.051 to 0.159 ns
+     - 1.610 ns
+     - 0.277 ns
+     - 0.051 to 0.160 ns
    * - fast
-     - 1.095 ns
-     - 0.186 ns
+     - 1.091 ns
+     - 0.182 ns
      - 0.024 to 0.097 ns
 
-Release 1.1 clocks the registers 0.041 ns later at the slow corner than
-release 1.0.1 (latest sink 2.510 ns in R26), 0.021 ns later at the typical
+Release 1.2's tree is release 1.1's (R30: 2.551, 1.615 and 1.095 ns latest
+sink, 0.438, 0.282 and 0.186 ns skew); its routed ECO's buffers moved the
+figures by 5 ps at most. Release 1.1 clocks the registers 0.041 ns later at
+the slow corner than release 1.0.1 (latest sink 2.510 ns in R26), 0.021 ns later at the typical
 corner (1.594 ns) and 0.005 ns later at the fast corner (1.090 ns). Its banks
 lead by less at the fast corner (0.024 ns at the least, against 0.053 ns),
 and its skew is 0.049 ns smaller at the slow corner. If your chip balanced
@@ -442,7 +445,8 @@ latch-up rules LU.a, LU.d, LU.d1 and LU.c with LU.c1. The SRAMs are the
 kit's and are checked as black boxes, so every marker would lie in the
 block's own layout. Release 1.1's rev A and rev B passed the main deck in
 R30, and the extra rules with no marker in R32, where the latch-up rules LU.c
-and LU.c1 took 4 hours. From release 1.2 on, the sign-off of each
+and LU.c1 took 4 hours. Release 1.2's rev A and rev B passed both with no
+marker in R35 (862 rules; drc 3 h 14 min and 3 h 19 min). From release 1.2 on, the sign-off of each
 revision with ``--record`` in ``make signoff`` and ``make release`` runs the
 extra rules, and its drc line is the one in the release record. Sign-off's
 ``--release`` runs leave the extra rules out at this size.
@@ -563,9 +567,10 @@ Hand-off views
 
 Each revision has the same set of views, written from its own final
 database. The first checksum table holds the views of both revisions of
-release 1.1, as R30 wrote them from rev A's final database of R29 and the rev B
-database made from it. The second holds release 1.0.1's views of R26, which
-carry dates in the GDS and SPEF files.
+release 1.2, as R35 wrote them from rev A's final database and the rev B
+database made from it in the same run. The second holds release 1.1's views
+of R30, for chips built on release 1.1, and the third release 1.0.1's views
+of R26, which carry dates in the GDS and SPEF files.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +601,7 @@ carry dates in the GDS and SPEF files.
      - ``zsu_func.sdc``, ``zsu_shift.sdc``
      - constraints of the functional and the scan shift mode
 
-Every view of release 1.1 is written the same way by two builds of one
+Every view of releases 1.1 and 1.2 is written the same way by two builds of one
 commit, so you can check a rebuild against the checksum table file by file.
 The flow writes the GDS without dates: KLayout reads the merged layout that
 ORFS writes and writes it again as ``final.gds`` with zero in the date fields
@@ -641,7 +646,127 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R30 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R35 A=build/zsu/handoff B=build/zsu_revb/handoff
+
+.. list-table:: View checksums of release 1.2 (R35)
+   :header-rows: 1
+   :widths: 16 16 8 8 52
+
+   * - view
+     - file
+     - rev
+     - run
+     - sha256
+   * - GDS
+     - ``zsu.gds``
+     - A
+     - R35
+     - ``878103d71216a44e3ff56afa04d8c498f579db890714706cfe9d2bba1c7637ca``
+   * - abstract LEF
+     - ``zsu.lef``
+     - A
+     - R35
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - A
+     - R35
+     - ``a18d15dbbbc7cfea6f5263174f2a5b70d8c2ac53bcbd04f4b2b69e6d2279f5a2``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - A
+     - R35
+     - ``dbeab17cc29f3dca4aa2f8743cb53029b9d65801d2619bfa9aea6d6ee196369b``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - A
+     - R35
+     - ``03570a736064b201647ac1a4d076298d6cabeea95ba08c6cc507ec4eb2d724cb``
+   * - scan netlist
+     - ``zsu.v``
+     - A
+     - R35
+     - ``33b1115f133325c7f56388ab4d209c3c1fb6e9a667c77d63fb6049bdb9fbcec9``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - A
+     - R35
+     - ``8e19b53ed17f15cb1009261f7b54153dfae1a0ace497e91b48455bc79fb9b498``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - A
+     - R35
+     - ``1b3f48182e6ace4b856a873ccf97a8e05685130e736ef97a833c8bc8435bd198``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - A
+     - R35
+     - ``e3e2df88ed8fcd192336629729d6171f7d9fabf146cf7ea50d69eb7a792feeb8``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - A
+     - R35
+     - ``e24a0b5239730ed95906a007b00f26bae8637c226a19cd1fe5220752634e4d41``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - A
+     - R35
+     - ``fb45b6f18de05cb92e288564747a41c762aa95946abddaf1f7afb700789b0187``
+   * - GDS
+     - ``zsu.gds``
+     - B
+     - R35
+     - ``af8f7e415be4ef2f7fe9e30e9ed5a6e28de42800f8a4c5c9164d14a9b1449d10``
+   * - abstract LEF
+     - ``zsu.lef``
+     - B
+     - R35
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - B
+     - R35
+     - ``0b6f0ba342e7e6a67db057b93c44641bb03aaf5657fa1ecf3e6131a2c91e5183``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - B
+     - R35
+     - ``ea55d3f74683246c401429a5cff98ee6dd4f2d5304b95d653d17885538742ff2``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - B
+     - R35
+     - ``ebc3f3ab56aa5ae84f845aadc5de283b60fa22a0ad7a75ea872164d2b892c8c1``
+   * - scan netlist
+     - ``zsu.v``
+     - B
+     - R35
+     - ``6a7de5e2c6386909eb4dab7e8aa964a07250f1ab2bc5b84c715e2b59b4fd05fb``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - B
+     - R35
+     - ``e1446545d82759ea3b7195dd9fcf2605de7be47f55b2e890cb5d293586c2fc9a``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - B
+     - R35
+     - ``feede93962fc3e22725c4a30fb6713df5d112bb9a47ce126040bf547e30f2d46``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - B
+     - R35
+     - ``a0e0c62775156b82922e111aaedbb2f476c8c1155edb1a52c10914ed752bca45``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - B
+     - R35
+     - ``5f8201270ce20dde1362f032e79f95dd0edbbe7b2b15783aa71d0d2b05b426bc``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - B
+     - R35
+     - ``7a443f2e649360489a5b84a823bb1141b8dd08dde5388a3dac69e9addfd2fffd``
 
 .. list-table:: View checksums of release 1.1 (R30)
    :header-rows: 1

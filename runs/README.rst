@@ -428,6 +428,19 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - router 0
      - 766,040
+   * - R35
+     - 2c852a1
+     - ``make release`` from an empty build folder: the same files as R34,
+       both revisions ``SIGNOFF PASS`` with ``--record`` (the kit's extra DRC
+       rules included, no marker) and ``--release``, every project check,
+       ``release: PASS``; release 1.2
+     - 1,500 um
+     - +0.183 (sign-off)
+     - 0.00
+     - +0.079 (fast, sign-off)
+     - 0
+     - 0 (main deck and extra rules)
+     - 766,040
 
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.
@@ -510,6 +523,11 @@ Records:
 * ``r34_two_clone_builds.rst`` (R34): release 1.2's layout from two clones,
   file by file, its routed ECO, and the checks run on it before its release
   run.
+* ``r35_release.rst`` (R35): the release run of release 1.2, with release
+  1.1 beside it, and the scan-shift reset window.
+* ``r35_power_breakdown.txt`` (R35): power and area by kind of cell of
+  release 1.2's rev A, written by ``make power-breakdown`` in R35's
+  ``--record`` run and copied here unchanged.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R30, written by ``make revb-xor`` and ``make

@@ -138,6 +138,22 @@ the SPEF a fixed date line. R30, ``make release`` at e82ca10 on that layout,
 signed off release 1.1 at 45.37 mW and 765,909 um\ :sup:`2`
 (r30_release.rst).
 
+Release 1.2 (R31 to R35)
+------------------------
+
+R32 ran the kit's extra DRC rules on release 1.1 (no marker; LU.c with
+LU.c1 took 4 hours), and both sign-off configurations now run them. R33
+found why release 1.1 holds only +0.014 ns at an SRAM input at the fast
+corner: the routed ECO's hold repair timed the nets that it changed on an
+optimistic placement estimate. The ECO now scales that estimate, judges
+every SRAM input on its own extraction and repairs in another round below
+0.07 ns, and the project check holds every SRAM input to 0.05 ns. R34 built
+the layout at f4400c6 in two clones (the same files), and R35, ``make
+release`` at 2c852a1 from an empty build folder on another machine, built
+the same files again and signed off release 1.2 at 45.38 mW and 766,040
+um\ :sup:`2`, the extra rules with no marker, and every SRAM input at
++0.079 ns or more (r35_release.rst).
+
 Open items in full
 ------------------
 
@@ -246,3 +262,11 @@ These are still true, but they matter only to someone who changes the flow.
   scripts/rc_compare.tcl load the Liberty views in the same way, and
   flow/evaluator_fanout.tcl collects a cluster's members in two places. They
   were left so that the flow files of release 1.0.1 stay those of 487e83d.
+* Scan-shift reset release (R35): at the slow corner the reset flops need
+  the release of ``core_rst_n`` 2.446 ns before a ``core_clk`` edge at the
+  pins (recovery), and 137 of the 415 flops that the bypassed reset reaches
+  would take a release up to 0.971 ns after an edge at that edge (removal),
+  so a release in that window leaves the flops at two edges.
+  ``make reset-window`` prints both figures at each corner.
+* Shift-mode setup at the slow corner reads +3.240 ns in release 1.2's rev A
+  against +3.994 ns in release 1.1 (R30); the paths were not read.

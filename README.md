@@ -8,102 +8,86 @@ stencil counts to the hub and per-sample shadow masks to the shading block.
 It is one flat block, `zsu`, in IHP SG13G2 at 133.3 MHz with twelve two-port
 SRAMs (two lanes of six).
 
-![Routed layout of release 1.1 (run R29, signed off in R30)](runs/routed.png)
+![Routed layout of release 1.2 (built in R34 and R35, signed off in R35)](runs/r34_routed.png)
 
 The specification and integration notes are in [doc/](doc), and the run
 records and [release history](runs/history.rst) in [runs/](runs).
 
 ## Targets and results
 
-| target | limit | rev A, release 1.1 (R30) | rev B, release 1.1 (R30) |
+| target | limit | rev A, release 1.2 (R35) | rev B, release 1.2 (R35) |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.198 ns slow, +1.600 ns typical, +2.190 ns fast. Shift: +3.994 ns slow | func: +0.189 ns slow, +1.600 ns typical, +2.190 ns fast. Shift: +3.666 ns slow |
-| Hold | 0 ns | +0.150 ns slow, +0.150 ns typical, +0.014 ns fast (func and shift) | +0.147 ns slow, +0.152 ns typical, +0.012 ns fast |
+| Core clock, setup | 7.5 ns (133.3 MHz) | func: +0.183 ns slow, +1.599 ns typical, +2.189 ns fast. Shift: +3.240 ns slow | func: +0.184 ns slow, +1.599 ns typical, +2.189 ns fast. Shift: +3.241 ns slow |
+| Hold | 0 ns | +0.241 ns slow, +0.150 ns typical, +0.079 ns fast (func and shift) | +0.243 ns slow, +0.152 ns typical, +0.081 ns fast |
 | Throughput in a tile | 1,000 pairs per 1,000 cycles | 1,000 (`+test=workload`) | 1,000 (`+test=workload`) |
 | Stencil write after acceptance | 8 cycles | at most 8 on every write, asserted in the bench (LANES = 2 and 1) | the same bench on the patched copy |
 | Size | about 31,000 cells (limit 62,000) | 38,047 cells after synthesis | 38,151 cells after synthesis of the patched RTL |
 | Utilization | 53%, which set the outline at RTL freeze | the frozen outline was sized for 53.0% at placement (R7, doc/plan.rst). The final layout fills 53.94% (cells and the twelve macros, sign-off's placement figure) | no cell added, removed, resized or moved (goals) |
-| Standard-cell area (sign-off goal) | 790,000 um2 | 765,909 um2 (862,029 in release 1.0.1) | rev A's cells, unchanged |
-| Power (sign-off goal) | 46.0 mW | 45.37 mW at the typical corner, bench workload (59.51 in release 1.0.1) | 45.15 mW |
-| Same-pixel loop slack | at least 1.2 ns | +3.113 ns at the loop registers, +1.574 ns projected at the worst tie site and +1.897 ns at the worst zero stop (`check-loop-slack`) | +1.209 ns through the tie option (0.364 ns of rev A's slack used), +2.070 ns through the zero stop (`make revb-paths`) |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.551 ns, 0.438 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
-| Bank clock lead | 0 to 0.3 ns | 0.102 to 0.273 ns slow, 0.051 to 0.159 ns typical, 0.024 to 0.097 ns fast | rev A's tree |
+| Standard-cell area (sign-off goal) | 790,000 um2 | 766,040 um2 (765,909 in release 1.1) | rev A's cells, unchanged |
+| Power (sign-off goal) | 46.0 mW | 45.38 mW at the typical corner, bench workload (45.37 in release 1.1) | 45.16 mW |
+| Same-pixel loop slack | at least 1.2 ns | +3.112 ns at the loop registers, +1.576 ns projected at the worst tie site and +1.892 ns at the worst zero stop (`check-loop-slack`) | +1.209 ns through the tie option (0.367 ns of rev A's slack used), +1.985 ns through the zero stop (`make revb-paths`) |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.548 ns, 0.436 ns at the slow corner | rev A's tree, unchanged (`[frozen] clock_tree`) |
+| Bank clock lead | 0 to 0.3 ns | 0.102 to 0.273 ns slow, 0.051 to 0.160 ns typical, 0.024 to 0.097 ns fast | rev A's tree |
 | Clock-pin slew | 150 ps at the typical corner | 78.8 ps | 78.8 ps |
 | Slew, capacitance, fanout | Liberty's | no miss | no miss |
-| Static IR drop | 3% | 0.039% (0.468 mV on VDD, 0.464 mV on VSS), fed at the 400 strap crossings | 0.039% |
-| DRC, LVS | no marker | no marker (main deck, R30), LVS clean. The kit's extra rules, LU.c and LU.c1 included: no marker (`PASS drc`, 862 rules, R32) | no marker (main deck, R30), LVS clean. The kit's extra rules: no marker (`PASS drc`, R32) |
-| SRAM input hold (project check `review-checks`, from release 1.2) | 0.05 ns at every corner and mode | +0.014 ns fast at lane 1's depth macro 0 `B_DIN[11]`: under the bound, which release 1.1 predates (R33) | +0.012 ns fast (R30) |
+| Static IR drop | 3% | 0.039% (0.468 mV on VDD), fed at the 400 strap crossings | 0.039% |
+| DRC, LVS | no marker | no marker: main deck and the kit's extra rules, LU.c and LU.c1 included (`PASS drc`, 862 rules, in the `--record` run). LVS clean | no marker: main deck and extra rules. LVS clean |
+| SRAM input hold (project check `review-checks`) | 0.05 ns at every corner and mode | +0.241, +0.168 and +0.079 ns at the slow, typical and fast corners (func; shift the same) | +0.243, +0.167 and +0.081 ns (func; shift +0.244 slow) |
 | Spare cells | 3% of cell area, 100 um | 150 groups, 4.86% placed and 4.52% final, every cell within 100 um | rev A's groups. 31 cells used in rev B |
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
 | TopMetal2 | none drawn | no shape | no shape |
 | Mutants | 85% and 70% | 100% and 95% (19 of 20 control mutants). The survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
-Every figure except the outline's sizing, the extra DRC rules and the SRAM
-input hold row comes from `make release` at e82ca10 (R30) on the layout
-that `make final` built at 08a3bc2 in two clones (R29), whose stage inputs
-are those of e82ca10. Sign-off's recorded figures are in runs/signoff.csv
-and runs/revb_signoff.csv, and the power and area by kind of cell in
-runs/r30_power_breakdown.txt. R32 ran sign-off's drc with the kit's extra
-rules on R30's GDS files (runs/r32_extra_rules.rst); R33 ran the raised
-SRAM input hold check on R30's layout (runs/r33_sram_input_hold.rst).
-
-Release 1.2's layout, built at f4400c6 in two clones (R34,
-runs/r34_two_clone_builds.rst), has not been through `make release` yet.
-Checks run on it so far: sign-off timing (`--only timing`) passed with
-+0.183 ns of setup and +0.079 ns of hold; the SRAM inputs hold +0.241,
-+0.168 and +0.079 ns at the slow, typical and fast corners in rev A and
-+0.243, +0.167 and +0.081 ns in rev B (func; shift the same or better);
-sign-off's power and size read 45.375 mW and 766,040 um2 against the goals of
-46.0 mW and 790,000 um2.
+Every figure except the outline's sizing comes from `make release` at
+2c852a1 (R35, runs/r35_release.rst), which built the layout from an empty
+build folder (the same files as R34's two clones at f4400c6) and signed off
+both revisions. Sign-off's recorded figures are in runs/signoff.csv and
+runs/revb_signoff.csv, and the power and area by kind of cell in
+runs/r35_power_breakdown.txt. Release 1.1's figures are in
+runs/r30_release.rst.
 
 ## Status
 
-**Release 1.1 (commit e82ca10) is the signed-off release. Release 1.2 is
-built but not signed off:** its layout stands at f4400c6 (R34), and its
-`make release` has not run. Release 1.2 makes two changes for a tapeout
-hand-off:
+**Release 1.2 (commit 2c852a1) is the signed-off release.** Run R35,
+`make release` at 2c852a1 from an empty build folder, built rev A and rev B
+and signed off both, each with `SIGNOFF PASS` under `--record` and
+`--release`, and ended `release: PASS` (runs/r35_release.rst). Each
+`--record` run judged the kit's extra DRC rules (862 rules, no marker). Every
+project check passed, and the signoff/pending list is empty. Both revisions
+meet the goals: 45.38 and 45.16 mW against 46.0 mW, and 766,040 um2 of
+standard cells against 790,000 um2. The integration notes give both
+revisions' view checksums. Later commits change documents, records and a
+report script (`make reset-window`) that no stage reads.
+
+Release 1.2 makes two changes to release 1.1 (e82ca10, R30):
 
 - Both sign-off configurations run the kit's extra DRC rules
   (`extra_rules = true`), so `make signoff` and each revision's `--record`
   sign-off in `make release` judge them on every build. The `--release`
   runs leave them out at this size, so the `--record` run's drc line is the
-  one for the release record. On release 1.1, R32 ran them: both revisions
-  passed with no marker, and the slowest group, the latch-up rules LU.c and
-  LU.c1, took 4 h 0 min.
+  one for the release record.
 - The project's SRAM input hold check fails below +0.05 ns at every corner
   and mode, in rev A and rev B. Release 1.1 reads +0.014 ns, so it fails the
-  raised check. The cause was found (R33): the routed ECO's hold repair had
-  timed the nets that it changed on a placement estimate that lay 33% over
-  the extraction after the reroute, which is optimistic for hold. The ECO
-  now times its fast corner's estimated wires at the extraction's median,
-  judges every SRAM input on its own extraction after each reroute, and
-  runs another round while one is under 0.07 ns. In R34 it took two rounds.
+  raised check. The cause (R33): the routed ECO's hold repair had timed the
+  nets that it changed on a placement estimate that lay 33% over the
+  extraction after the reroute, which is optimistic for hold. The ECO now
+  times its fast corner's estimated wires at the extraction's median, judges
+  every SRAM input on its own extraction after each reroute, and runs another
+  round while one is under 0.07 ns. It took two rounds in R34 and R35.
 
 Release 1.2's ECO adds hold buffers, so its base layers differ from release
-1.1's, and once signed off it will replace release 1.1 as a pair. Until then
-release 1.1 and its checksums in doc/integration.rst stand.
-
-Release 1.1's sign-off: run R30, `make release` at e82ca10 on the
-layout that `make final` built at 08a3bc2 in two clones (R29), signed off
-rev A and rev B, each with `SIGNOFF PASS` under `--record` and `--release`,
-and ended `release: PASS` (runs/r30_release.rst). Both meet the goals of
-release 1.1: 45.37 mW against 46.0 mW, and 765,909 um2 of standard cells
-against 790,000 um2. Every project check passed, and the signoff/pending
-list is empty. The two clones of R29 wrote the same netlists, databases,
-DEF, GDS and SPEF files (`make compare-build`), and the integration notes
-give both revisions' view checksums.
+1.1's, and it replaces release 1.1 as a pair. Releases 1.1 (e82ca10, R30)
+and 1.0.1 (0f9a119, R26) and their checksums stay in doc/integration.rst for
+chips built on them.
 
 The outline is frozen since RTL freeze (the RTL of 51d1626): a die of 2,370
-by 1,580 um (3.745 mm2) around a core of 2,289.12 by 1,493.10 um. Release
-1.1 changed no RTL. It rebuilt the clock tree below the trunk's taps from
-small buffers sized for their own nets (21.7 mW of tree in release 1.0.1,
-9.4 mW in 1.1), hangs the bank clock gates from their taps, clocks the
-skew-balance delays of gated groups behind their gates, and lets one tie
-cell drive up to eight loads (7,480 tie cells down to 1,640). Release 1.1
-replaces release 1.0.1 as a pair: its rev B pairs only with its own rev A,
-because the base layers differ. Release 1.0.1 (commit 0f9a119, R26) and its
-checksums stay in doc/integration.rst for chips built on it.
+by 1,580 um (3.745 mm2) around a core of 2,289.12 by 1,493.10 um. Releases
+1.1 and 1.2 changed no RTL. Release 1.1 rebuilt the clock tree below the
+trunk's taps from small buffers sized for their own nets (21.7 mW of tree in
+release 1.0.1, 9.4 mW in 1.1), hangs the bank clock gates from their taps,
+clocks the skew-balance delays of gated groups behind their gates, and lets
+one tie cell drive up to eight loads (7,480 tie cells down to 1,640).
 
 Rev B (the zero stop and the TIE_FAIL bit) is a patch in [eco/](eco) on a
 copy of the RTL and bench, and a metal-only ECO script on rev A's routed
@@ -111,41 +95,33 @@ database (`make revb-layout`) with its own sign-off (signoff/zsu_revb.toml).
 
 ## Building a release
 
-Clone the repository, so that the build folder is empty, and run these on an
+Clone the repository, so that the build folder is empty, and run this on an
 otherwise idle machine at the Makefile's thread count of 6:
 
 ```
-git checkout e82ca10
-make final
+git checkout 2c852a1
 make release
 ```
 
-`make final` builds rev A's layout (1 h 53 min in R29, two builds side by
-side). `make release` builds rev B on it, signs off both revisions with
-`--record` and `--release`, runs their checks and writes their views to
-build/zsu/handoff and build/zsu_revb/handoff (1 h 11 min in R30). It must
-end with `release: PASS`. For release 1.0.1, check out 0f9a119 instead
-(`make final` took 2 h 38 min in R24 and `make release` 1 h 27 min in R26).
+`make release` builds rev A's layout (`make final`: 1 h 35 min in R35), makes
+rev B on it, signs off both revisions with `--record` and `--release`, runs
+their checks and writes their views to build/zsu/handoff and
+build/zsu_revb/handoff. It must end with `release: PASS`. R35 took 5 h 27
+min from an empty build folder, of which the extra DRC rules in the two
+`--record` runs took 3 h 14 min and 3 h 19 min side by side. `make signoff`
+alone takes about 3.5 hours after `make final`. A fresh checkout of the same
+commit reuses a build folder whose stage inputs have not changed, so a
+layout built in one session can be signed off in the next. For release 1.1,
+check out e82ca10 (`make final` 1 h 53 min in R29 and `make release`, then
+without the extra rules, 1 h 11 min in R30); for release 1.0.1, 0f9a119.
 
-For release 1.2, check out the last commit of main. Its layout's stage
-inputs are those of f4400c6, and `make final` took 2 h 16 min from an empty
-build folder beside a second build (R34). The routed ECO runs a second round
-where an SRAM input is short, which added 22 minutes in R34. The extra DRC
-rules make each `--record` sign-off's drc take about 4 hours (4 h 7 min and
-4 h 0 min for release 1.1's two revisions in R32, on a loaded machine), so `make signoff` takes
-about 4 hours, and `make release`, which runs both revisions' sign-off side
-by side, an estimated 4.5 to 5 hours; it has not run yet. Run `make final`
-in one session and `make release` in the next, from the same build folder:
-each stage depends on its inputs' content, so a fresh checkout of the same
-commit reuses the layout.
-
-Two clones of 08a3bc2 built the same files at 6 threads in R29, and two of
-f4400c6 in R34, from the netlist to the GDS and SPEF (`make compare-build`),
-and a CI rehearsal placed
-the same database at 8 threads. Past placement, builds with another thread
-count or environment were not compared. In R25, release
-1.0.1's rev A release run failed `signoff`'s RTL comparison under load and
-passed when run again alone, so run a release on an otherwise idle machine.
+Two clones of 08a3bc2 built the same files at 6 threads in R29, two of
+f4400c6 in R34 and a third from an empty folder on another machine in R35,
+from the netlist to the GDS and SPEF, and a CI rehearsal placed the same
+database at 8 threads. Past placement, builds with another thread count or
+environment were not compared. In R25, release 1.0.1's rev A release run
+failed `signoff`'s RTL comparison under load and passed when run again
+alone, so run a release on an otherwise idle machine.
 
 ## Tools
 
@@ -194,23 +170,18 @@ reuses a build folder whose inputs have not changed.
 
 ## Open items
 
-- Release 1.2 has not been through `make release`. Its layout passed
-  sign-off timing, the SRAM input hold check and the power and size goals
-  (R34), but not the complete sign-off, the project checks of the release or
-  the extra DRC rules on its own GDS.
-- Release 1.1 holds +0.014 ns at lane 1's depth macro 0 (`B_DIN[11]`) at the
-  fast corner, under the project's raised bound of 0.05 ns. Release 1.2's
-  ECO leaves +0.079 ns (R34). The ECO still times the nets that it changes
-  on a placement estimate whose spread is wide (R33: a changed net read
-  0.098 pF against 0.064 pF extracted), so a second round may stay needed.
-- With the extra DRC rules on, `make signoff` takes about 4 hours, most of
-  it in the kit's latch-up rules LU.c and LU.c1, which sign-off runs flat on
-  one thread.
+- The routed ECO times the nets that it changes on a placement estimate
+  whose spread is wide (R33: a changed net read 0.098 pF against 0.064 pF
+  extracted), so a second round may stay needed (about 20 minutes).
+- With the extra DRC rules on, `make signoff` takes about 3.5 hours and
+  `make release` from an empty folder 5.5 hours (R35), most of it in the
+  kit's latch-up rules LU.c and LU.c1, which sign-off runs flat on one
+  thread.
 - The bank balance at the clock tree stage can leave a copy up to one stage
-  over its 0.18 ns target (0.273 ns in R30, review row CR-7), and its slew
-  repair stops at `sg13g2_buf_16` (two branch inputs at 0.134 ns in a trial,
-  CR-6). Neither broke a limit in R30.
-- The power goal of 46.0 mW is met with 0.6 mW to spare (45.37 mW in R30).
+  over its 0.18 ns target (0.273 ns in R30 and R35, review row CR-7), and its
+  slew repair stops at `sg13g2_buf_16` (two branch inputs at 0.134 ns in a
+  trial, CR-6). Neither broke a limit in R30 or R35.
+- The power goal of 46.0 mW is met with 0.6 mW to spare (45.38 mW in R35).
   The flops' clock pins draw 14.4 mW of it whatever the tree, and no RTL
   clock gating was added in release 1.1.
 - The routed ECO trims a bank copy that leads by more than 0.28 ns, but it
@@ -235,5 +206,11 @@ reuses a build folder whose inputs have not changed.
   because the fabric releases it in step with `ahb_hclk`, and the SDC times
   that reset by `set_max_delay` alone.
 - The LANES = 1 setting is tested in RTL only. Its floorplan is not built.
+- In scan shift, a release of `core_rst_n` within 0.97 ns after a `core_clk`
+  edge can leave some reset flops at that edge and others at the next (slow
+  corner, `make reset-window`, R35); the interface's "Resets" section gives
+  the window.
+- Shift-mode setup at the slow corner fell from +3.994 to +3.240 ns between
+  releases 1.1 and 1.2 (rev A); the paths behind the change were not read.
 
 [runs/history.rst](runs/history.rst) gives each item in full with its runs.
