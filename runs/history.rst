@@ -269,4 +269,12 @@ These are still true, but they matter only to someone who changes the flow.
   so a release in that window leaves the flops at two edges.
   ``make reset-window`` prints both figures at each corner.
 * Shift-mode setup at the slow corner reads +3.240 ns in release 1.2's rev A
-  against +3.994 ns in release 1.1 (R30); the paths were not read.
+  against +3.994 ns in release 1.1 (R30). R35's sign-off report for shift at
+  the slow corner was read on both revisions: the five worst endpoints are
+  all the 7.5 ns maximum-delay check from ``core_rst_n``, through the scan
+  bypass of the core reset synchronizer, to ``RESET_B`` of
+  ``u_tile_engine.shd_data`` flops (arrival 3.839 ns, recovery 0.421 ns).
+  Three ``sg13g2_buf_1`` fan-out stages on that tree take 2.84 ns of it,
+  with slews up to 1.22 ns. The next group (``core_clk``) has over 26 ns of
+  slack. R30's reports are not on this machine, so the path that set
+  +3.994 ns in release 1.1 was not read.
