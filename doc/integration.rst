@@ -401,8 +401,9 @@ that tile. Feed both from the same ``core_clk`` tap, so that one set of port
 budgets holds for both.
 
 Each unit spends at least 768 + F + 256 cycles on a tile of F face beats
-(LOAD, RUN and OUTPUT), plus 18 cycles (17 when the last pixel that the
-last-of-tile beat issues has zero coverage) for DRAIN and the phase changes.
+(LOAD, RUN and OUTPUT), plus 18 cycles (17 in the zero-coverage case given
+in the Dracaenite-ZSU interface, section "Tile sequence") for DRAIN and the
+phase changes.
 With the two units alternating, one unit's RUN hides the other's LOAD and
 OUTPUT only when F is about 1,024 or more. For smaller tiles the hub links
 set the rate at about one tile per (1,024 + F) / 2 cycles, assuming the hub

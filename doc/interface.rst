@@ -117,10 +117,10 @@ tiles.
        ends when both links have sent their last beat. The unit then returns
        to IDLE and counts the tile in TILE_COUNT, at the 270th edge after the
        last-of-tile beat (271st with ``LANES = 1``) when both links are ready
-       throughout. Each of these edges comes one edge sooner when the last
-       pixel that the last-of-tile beat issues (either pixel with
-       ``LANES = 2``, the odd pixel with ``LANES = 1``) has zero coverage,
-       as in the zero-coverage beat that ends an empty tile.
+       throughout. Each of these edges comes one edge sooner when the
+       last-of-tile beat has zero coverage in both pixels with
+       ``LANES = 2``, or in its odd pixel with ``LANES = 1``, as in the
+       zero-coverage beat that ends an empty tile.
 
 ``rast_ready`` is low outside RUN, and ``hub_ld_ready`` is low outside LOAD,
 so a load and a face never meet. The rasterizer must end every tile with a
