@@ -97,7 +97,7 @@ signoff-revb: $(REVB_FINAL) revb-synth
 # Project checks on the rev B layout
 # The loop-slack check projects rev A's reserve, which revb-paths measures on rev B's real paths instead.
 # The placed-floorplan check reads the placed database, which rev B shares with rev A.
-REVB_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-topmetal check-scan-shift \
+REVB_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-topmetal check-antenna-strict check-scan-shift \
     review-checks
 
 check-project-revb: $(REVB_FINAL) revb-tree

@@ -6,7 +6,7 @@
 ECO_WORK := $(FLOW_OUT)/eco
 ECO_DONE := $(ECO_WORK)/eco.done
 ECO_DRT := $(FLOW_RESULTS)/5_route_drt.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_round.tcl flow/rc.tcl flow/clock_procs.tcl flow/route_setup.tcl flow/check_supplies.tcl flow/loop_reserve.tcl flow/tie_reserve.tcl flow/timing_procs.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_round.tcl flow/macro_diodes.tcl flow/setup.tcl flow/rc.tcl flow/clock_procs.tcl flow/route_setup.tcl flow/check_supplies.tcl flow/loop_reserve.tcl flow/tie_reserve.tcl flow/timing_procs.tcl \
     constraints/zsu.sdc
 ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 

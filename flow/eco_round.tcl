@@ -191,6 +191,7 @@ zsu_tie_budget
 # by more than lead_limit gets one more delay buffer in front of it in the next round, unless its least
 # lead would then fall below lead_floor. Arrivals are the latest of the two corners, which is the slow one.
 source $flow/clock_procs.tcl
+source $flow/macro_diodes.tcl
 set lead_limit 0.28
 set lead_floor 0.03
 set lead_step 0.12
@@ -505,6 +506,10 @@ puts [format "eco: round %d repaired, estimated setup %.3f ns, hold %.3f ns (fas
 unset_case_analysis $controls
 zsu_eco_log "round $round repaired timing"
 
+# Put a diode beside each macro input and each gate on a macro output that the repairs left without one
+# A buffer in front of a macro input leaves the old diode on the buffer's input net.
+zsu_macro_diodes eco_round$round
+
 # Legalize new and resized cells around the unchanged ones
 set locked {}
 foreach inst [$block getInsts] {
@@ -520,6 +525,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+zsu_macro_diode_report
 
 # Remove the wires of every net whose pins changed or moved
 # The resizer itself drops the wires of a net whose pins it changes (a new buffer's input net, a swapped

@@ -20,7 +20,7 @@ PLACE_INPUTS := $(addprefix flow/,place_insert.tcl spares.tcl scan.tcl evaluator
     place_finish.tcl place_mirror.tcl tie_merge.tcl loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
 CTS_INPUTS := $(addprefix flow/,clock_trunk.tcl cts_finish.tcl clock_procs.tcl clock_skew.tcl clock_banks.tcl \
     loop_reserve.tcl tie_reserve.tcl timing_procs.tcl)
-ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl)
+ROUTE_INPUTS := $(addprefix flow/,route_setup.tcl route_fill.tcl macro_diodes.tcl setup.tcl)
 FINAL_INPUTS := $(addprefix flow/,final.tcl gds_undated.py image.tcl)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -40,6 +40,12 @@ foreach inst $kept {
 }
 detailed_placement
 
+# Put diodes beside the macro inputs and the gates that the macros drive
+# They go in ahead of the repairs below, which then time their load.
+source [file join $::env(ZSU_FLOW) macro_diodes.tcl]
+zsu_macro_diodes route
+detailed_placement
+
 # Route globally again and repair with margins on the new routes
 # The global routes restored from the saved guides missed a pin of a net that the flow's repair had
 # buffered (GRT-0304), and repair_design stopped with RSZ-0074, so the design is routed again here. The
@@ -55,6 +61,11 @@ set_case_analysis 0 $test_controls
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_passes 200
 unset_case_analysis $test_controls
+
+# Give a pin that the repairs above took from its diode a new one
+# A hold buffer in front of a macro input leaves the diode on the buffer's input net. The loop below
+# legalizes the new diodes with the rest.
+zsu_macro_diodes route_repair
 
 # Legalize the new cells and route the design again
 # An incremental route of the repaired nets ended with congestion (GRT-0115) in run R8 and left no routes for
@@ -86,6 +97,7 @@ unset_case_analysis $test_controls
 # leaves room for that difference.
 repair_antennas -ratio_margin 30 -iterations 5
 check_placement
+zsu_macro_diode_report
 
 # Fill the rows with plain filler cells
 # Decap cells break M1.b in the kit's deck, and fillers placed before detailed routing leave it clean.

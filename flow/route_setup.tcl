@@ -11,8 +11,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # Let antenna repair reach the rev B hook nets
 # The hooks are dont_touch so that synthesis and repair keep them, and a dont_touch net takes no diode
-# (ODB-0373). Their drivers stay dont_touch. The nets to the macros need no diode ahead of the repair,
-# because the SRAM abstracts carry antenna gate and diffusion areas on every signal pin.
+# (ODB-0373). Their drivers stay dont_touch. The diodes beside the macro pins come from
+# macro_diodes.tcl, which releases a dont_touch net for the connection alone.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isDoNotTouch] && [regexp {revb_(count_zero|depth_equal)} [$net getName]]} {

@@ -22,11 +22,14 @@ CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_SPEF ?= $(FINAL_SPEF)
 
 PROJECT_CHECKS := check-four-state check-clock-tree check-clock-slew check-spares check-loop-slack \
-    check-topmetal check-scan-shift check-placed-floorplan review-checks
+    check-topmetal check-antenna-strict check-scan-shift check-placed-floorplan review-checks
 CHECK_SELFTESTS := selftest-four-state selftest-clock-tree selftest-clock-slew selftest-spares \
-    selftest-loop-slack selftest-topmetal selftest-scan-shift selftest-review-checks
+    selftest-loop-slack selftest-topmetal selftest-antenna-strict selftest-scan-shift selftest-review-checks
 
-.PHONY: check-project check-scripts-selftest reset-window area-by-kind power-breakdown power-breakdown-selftest clock-power \
+# KLayout threads of the antenna check
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-project check-scripts-selftest check-antenna-strict selftest-antenna-strict reset-window area-by-kind power-breakdown power-breakdown-selftest clock-power \
     $(PROJECT_CHECKS) $(CHECK_SELFTESTS)
 
 # Run every check and count the verdicts
@@ -108,6 +111,10 @@ power-breakdown-selftest:
 # No TopMetal2, and TM2.bR
 check-topmetal:
 	$(PYTHON_EXE) $(CHECKS)/topmetal.py $(FINAL_GDS) zsu
+
+# Antenna ratios with the metal and gates inside the macros, a diode counting from the layer that joins it
+check-antenna-strict:
+	$(PYTHON_EXE) $(CHECKS)/antenna_strict.py $(FINAL_GDS) zsu $(CHECKS_WORK)/antenna_strict $(ANTENNA_THREADS)
 
 # Utilization, keep-outs, pin sides, macros and chains of the placed design
 check-placed-floorplan:
@@ -209,6 +216,14 @@ selftest-topmetal:
 	mkdir -p $(SELFTEST)
 	$(PYTHON_EXE) $(CHECKS)/selftest/add_topmetal2.py $(FINAL_GDS) $(SELFTEST)/topmetal2.gds
 	$(call expect_failure,topmetal,$(PYTHON_EXE) $(CHECKS)/topmetal.py $(SELFTEST)/topmetal2.gds zsu,TM2.bR: 1 violations)
+
+# A gate whose diode joins it only through Metal3 must fail, and one whose diode joins through Metal2 pass
+selftest-antenna-strict:
+	mkdir -p $(SELFTEST)
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(SELFTEST)/antenna_late_diode.gds $(SELFTEST)/antenna_early_diode.gds
+	$(call expect_failure,antenna_strict,$(PYTHON_EXE) $(CHECKS)/antenna_strict.py $(SELFTEST)/antenna_late_diode.gds \
+	    top $(SELFTEST)/antenna_late 1,over gate at .* 254 up to Metal2)
+	$(PYTHON_EXE) $(CHECKS)/antenna_strict.py $(SELFTEST)/antenna_early_diode.gds top $(SELFTEST)/antenna_early 1
 
 # A scan netlist with one chain cut
 selftest-scan-shift:
