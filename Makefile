@@ -28,7 +28,7 @@ include eco/revb_layout.mk
 .PHONY: help ci check-function check-early signoff release release-revb lock
 
 help:
-	@echo "make ci          tests run on every landing (function checks, flow to global placement, early sign-off)"
+	@echo "make ci          tests run on every landing (function checks, flow to global placement, early sign-off, antenna check selftest)"
 	@echo "make bench       testbench runs in Verilator"
 	@echo "make place       synthesis, floorplan and global placement"
 	@echo "make signoff     full rebuild to GDS, the complete sign-off run, project checks and hand-off views"
@@ -48,7 +48,7 @@ check-function:
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-ci: check-function check-early check-floorplan check-floorplan-test
+ci: check-function check-early check-floorplan check-floorplan-test selftest-antenna-strict
 
 # Rebuild to GDS and run the complete sign-off, then the project checks and the hand-off views
 signoff: final

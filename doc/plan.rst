@@ -517,6 +517,27 @@ reach keeps each tie net a short local wire, 0.072 pF at most against the
 and of the ports are left as they are, because rev B takes a spare input as
 free while a tie cell drives it.
 
+Every SRAM signal input, and every gate that an SRAM output drives, has an
+antenna diode (``sg13g2_antennanp``) near it on its net. An SRAM input's
+gate area is 0.20 um\ :sup:`2`, and the SRAM's own metal on the pin takes
+up to 82 of the kit's ratio of 200 (``ANTENNAMAXAREACAR`` in the SRAM
+abstract). OpenROAD's ``check_antennas`` does not see the macros' own metal
+and gates, and the kit's antenna deck counts a net as protected on every
+layer once a driver is anywhere on it. A diode protects a gate only from the
+metal layer that joins the two, so the diode goes in front of the pin, past
+the 6 um keep-out strip along the pin edge, where it joins the pin on Metal2
+or Metal3. ``flow/macro_diodes.tcl`` adds the diodes ahead of the pre-route
+repairs in ``flow/route_fill.tcl`` and again after them, and each routed ECO
+round gives a new one to a pin whose diode a repair moved to another net. A
+diode serves the pins of its net within 30 um; a new one serves those within
+10 um of the spot that it is put at, before legalization. In R36 this put
+3,028 diodes on the 3,768 pins (3,440 SRAM inputs, 2,824 of them tied, and
+328 gates on SRAM outputs), about 16,500 um\ :sup:`2`. Legalization left 35
+pins, around the address and control pins in the middle of an SRAM's pin
+edge, with their nearest diode 30 to 57 um away. The project check
+``check-antenna-strict`` judges the GDS with each driver and diode counted
+only from the metal layer that joins it.
+
 Macro stacks
 ~~~~~~~~~~~~
 

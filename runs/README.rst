@@ -441,6 +441,20 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - 0 (main deck and extra rules)
      - 766,040
+   * - R36
+     - 14927e4
+     - ``make final`` from the clock tree database with diodes at the SRAM
+       pins, rev B on it, ``check-antenna-strict`` on both (PASS, no gate at
+       or over 200) and on release 1.2's GDS (FAIL, ten SRAM inputs over
+       220, up to 268); rev A's ``--release`` sign-off ``SIGNOFF FAIL`` on
+       ``record`` alone (cell area +2.0% on release 1.2's record)
+     - 1,500 um
+     - +0.060 (sign-off)
+     - 0.00
+     - +0.080 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 781,420
 
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.
@@ -528,6 +542,8 @@ Records:
 * ``r35_power_breakdown.txt`` (R35): power and area by kind of cell of
   release 1.2's rev A, written by ``make power-breakdown`` in R35's
   ``--record`` run and copied here unchanged.
+* ``r36_macro_diodes.rst`` (R36): the diodes at the SRAM pins, and the
+  antenna check on main's layout and on release 1.2's.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R30, written by ``make revb-xor`` and ``make

@@ -154,6 +154,21 @@ the same files again and signed off release 1.2 at 45.38 mW and 766,040
 um\ :sup:`2`, the extra rules with no marker, and every SRAM input at
 +0.079 ns or more (r35_release.rst).
 
+After release 1.2 (R36)
+-----------------------
+
+Release 1.2's layout breaks the kit's antenna rule at ten SRAM inputs, at
+ratios of 224 to 268 against 200, when the SRAMs' own metal and gates are
+counted and a driver or diode protects a gate only from the metal layer that
+joins it. ``check_antennas`` does not see the macros' metal and gates, and
+the kit's deck counts a net with a driver anywhere on it as protected. From
+14927e4 the flow puts a diode in front of every SRAM signal input and beside
+every gate on an SRAM output, and the project check ``check-antenna-strict``
+runs the deck in that way. R36 built rev A's layout with them (3,028 diodes)
+and found no gate at or over 200; on release 1.2's GDS the same check found
+the ten inputs (``r36_macro_diodes.rst``). No release has been made with the
+diodes.
+
 Open items in full
 ------------------
 

@@ -37,10 +37,11 @@ records and [release history](runs/history.rst) in [runs/](runs).
 | Rev B spare gates | 30 per change | | zero stop 8, tie option 23 |
 | Base layers | rev B equal to rev A below Metal1 | | equal on all 8 layers (`make revb-xor`) |
 | TopMetal2 | none drawn | no shape | no shape |
+| Antenna ratio with the macros' metal and gates, a diode counting from the layer that joins it (project check `check-antenna-strict`) | 200 (up to 220 stands) | **fails**: 10 SRAM inputs over 220, up to 268 on Metal3 (R36, on release 1.2's GDS). Main's layout (14927e4, R36): no gate at or over 200 | R36's rev B on main's layout: no gate at or over 200 |
 | Mutants | 85% and 70% | 100% and 95% (19 of 20 control mutants). The survivor is the loop register's valid-bit reset, proved to show at no port (doc/models.rst) | 100% and 100% |
 
-Every figure except the outline's sizing comes from `make release` at
-2c852a1 (R35, runs/r35_release.rst), which built the layout from an empty
+Every figure except the outline's sizing and the antenna row comes from
+`make release` at 2c852a1 (R35, runs/r35_release.rst), which built the layout from an empty
 build folder (the same files as R34's two clones at f4400c6) and signed off
 both revisions. Sign-off's recorded figures are in runs/signoff.csv and
 runs/revb_signoff.csv, and the power and area by kind of cell in
@@ -48,6 +49,26 @@ runs/r35_power_breakdown.txt. Release 1.1's figures are in
 runs/r30_release.rst.
 
 ## Status
+
+**Main's layout is ahead of release 1.2, and is not a release.** Release
+1.2's layout breaks the kit's antenna rule at ten SRAM inputs when the
+SRAMs' own metal and gates are counted and a driver or diode protects a gate
+only from the metal layer that joins it: ratios of 224 to 268 against 200
+(R36, runs/r36_macro_diodes.rst). `check_antennas` and sign-off's decks do
+not show them. From 14927e4 the flow puts a diode in front of every SRAM
+signal input and beside every gate that an SRAM output drives (3,028 in R36,
+doc/plan.rst), and the project check `check-antenna-strict` judges the GDS
+in that way, in rev A's and rev B's `check-project`. R36 built main's rev A
+layout, and rev B on it, each with no gate at or over 200. A
+`signoff run --release` on R36's rev A ended `SIGNOFF FAIL` on `record`
+alone, whose figures are release 1.2's: 781,420 um2 of cells against
+766,040 recorded (2% allowed) and 1,434 excepted endpoints against 1,436.
+Its other 29 checks passed, the main DRC deck and LVS among them, with
++0.060 ns of setup, +0.080 ns of hold and 45.35 mW, within the goals of
+46.0 mW and 790,000 um2. The kit's extra DRC rules, which the `--release`
+run leaves out, were not run on it, nor rev B's sign-off. Release 1.2
+(2c852a1) stays the signed-off release until `make release` passes on the
+new layout.
 
 **Release 1.2 (commit 2c852a1) is the signed-off release.** Run R35,
 `make release` at 2c852a1 from an empty build folder, built rev A and rev B
@@ -140,7 +161,7 @@ The test command is `make ci`, which CI runs on every landing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), the rev B bench, synthesis to placement, early sign-off on the placed database, and the floorplan check with its failing case |
+| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), the rev B bench, synthesis to placement, early sign-off on the placed database, the floorplan check with its failing case, and the antenna check's selftest |
 | `make bench` | the testbench runs in Verilator |
 | `make bench-lanes1` | the LANES = 1 testbench |
 | `make prove-loop-valid` | the SBY proof that the loop register's valid-bit reset shows at no port |
@@ -155,6 +176,7 @@ The test command is `make ci`, which CI runs on every landing.
 | `make handoff-revb`, `signoff-revb` | rev B's hand-off views and its sign-off from the patched copy |
 | `make release` | both revisions rebuilt and signed off with `--record`, `--release` on both, the project checks of both, the XOR and every view |
 | `make check-project`, `check-project-revb` | the project's own checks that `signoff` does not make, on rev A and on rev B. Rev B's leave out the loop-slack check, which `revb-paths` replaces on its real paths, and the placed-floorplan check, whose database it shares with rev A |
+| `make check-antenna-strict` | antenna ratios of the final GDS with the macros' metal and gates, a driver or diode counting only from the metal layer that joins it (a copy of the kit's antenna deck made at run time, about 20 minutes at 4 threads); part of `check-project`, with its selftest `make -f scripts/signoff/signoff.mk selftest-antenna-strict` |
 | `make check-scripts-selftest` | each project check run on a damaged input, where it must fail |
 | `make area-by-kind` | cell area by kind after placement, clock tree and routing |
 | `make power-breakdown` | power and area by kind of cell (trunk, tree below the taps, balance cells, gates, flops, macros, spares, ties, other logic) from sign-off's power table of the final layout, with its selftest `make power-breakdown-selftest`; `make signoff` runs it |
@@ -170,6 +192,19 @@ reuses a build folder whose inputs have not changed.
 
 ## Open items
 
+- Release 1.2's layout fails `check-antenna-strict` at ten SRAM inputs (up
+  to 268 against 200, R36). Main's flow fixes this, but its layout (R36) has
+  not been through `make release`: its `--release` sign-off fails
+  `record` against release 1.2's figures (cell area +2.0%), and it has had
+  no `--record` run with the kit's extra DRC rules, no hand-off views, and
+  no rev B sign-off. Setup fell from +0.183 to +0.060 ns (R36).
+- In R36, 35 SRAM pins near the middle of a pin edge have their nearest
+  diode 30 to 57 um away, because the rows in front of them are full. The
+  check found no gate at or over 200 there, but a diode that far joins the
+  pin on whatever layers the router picks, and each ECO round adds another
+  diode for each such pin.
+- `check-antenna-strict` lets a ratio from 200 up to 220 stand; release
+  1.2's layout has one SRAM input at 211 and one flop input at 201 (R36).
 - The routed ECO times the nets that it changes on a placement estimate
   whose spread is wide (R33: a changed net read 0.098 pF against 0.064 pF
   extracted), so a second round may stay needed (about 20 minutes).
