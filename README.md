@@ -68,14 +68,16 @@ Its other 29 checks passed, the main DRC deck and LVS among them, with
 46.0 mW and 790,000 um2. The kit's extra DRC rules, which the `--release`
 run leaves out, were not run on it, nor rev B's sign-off. Release 1.2
 (2c852a1) stays the signed-off release until `make release` passes on the
-new layout.
+new layout. Until then signoff/pending lists the two `record` misses with
+their figures, so `make signoff` on main ends `SIGNOFF OPEN` at best, which
+is not a sign-off.
 
 **Release 1.2 (commit 2c852a1) is the signed-off release.** Run R35,
 `make release` at 2c852a1 from an empty build folder, built rev A and rev B
 and signed off both, each with `SIGNOFF PASS` under `--record` and
 `--release`, and ended `release: PASS` (runs/r35_release.rst). Each
 `--record` run judged the kit's extra DRC rules (862 rules, no marker). Every
-project check passed, and the signoff/pending list is empty. Both revisions
+project check passed, and the signoff/pending list was empty at 2c852a1. Both revisions
 meet the goals: 45.38 and 45.16 mW against 46.0 mW, and 766,040 um2 of
 standard cells against 790,000 um2. The integration notes give both
 revisions' view checksums. Later commits change documents, records and a
