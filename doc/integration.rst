@@ -10,16 +10,17 @@ the shading block and the AHB-Lite fabric. The function of every port and
 register is specified in the Dracaenite-ZSU interface, and the block's
 construction in the Dracaenite-ZSU design specification.
 
-Figures marked R35 come from run R35, the release run of release 1.2
-(2c852a1), and those marked R30 from release 1.1's. R35 built the layout
-from an empty build folder (the same files as R34's two clones), made rev B
-from it, and signed off both revisions (``SIGNOFF PASS``) with ``--record``,
-the kit's extra DRC rules included, and with ``--release``, with every
-project check passed. Rev B's layers below Metal1 match those of rev A.
-Release 1.2 replaces release 1.1 as a pair: its routed ECO added hold
-buffers, so its base layers differ from release 1.1's, and its rev B pairs
-only with its own rev A. The checksums of releases 1.1 and 1.0.1 are kept
-under `Hand-off views`_ for chips built on them.
+Figures marked R37 come from run R37, the release run of release 1.3
+(5985dc1), and those marked R35 or R30 from releases 1.2 and 1.1. R37 built
+the layout from an empty build folder (the same files as a second clone of
+the same commit), made rev B from it, and signed off both revisions
+(``SIGNOFF PASS``) with ``--record``, the kit's extra DRC rules included,
+and with ``--release``, with every project check passed. Rev B's layers
+below Metal1 match those of rev A. Release 1.3 replaces release 1.2 as a
+pair: its antenna diodes (`Layout rules`_) add cells below Metal1, so its
+base layers differ from release 1.2's, and its rev B pairs only with its own
+rev A. The checksums of releases 1.2, 1.1 and 1.0.1 are kept under
+`Hand-off views`_ for chips built on them.
 
 Ports by edge
 -------------
@@ -295,9 +296,9 @@ their registers and the block's port registers are clocked together, because
 the port delays above assume balanced clocks at both ends of each link. The
 Liberty view carries the block's clock latency at each corner, so you balance
 against that view. ``make check-clock-tree`` measured the extracted final
-database of release 1.2 in R35:
+database of release 1.3 in R37:
 
-.. list-table:: ``core_clk`` tree of release 1.2 (R35)
+.. list-table:: ``core_clk`` tree of release 1.3 (R37)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -306,28 +307,27 @@ database of release 1.2 in R35:
      - skew
      - bank lead
    * - slow
-     - 2.548 ns
-     - 0.436 ns
-     - 0.102 to 0.273 ns
+     - 2.560 ns
+     - 0.461 ns
+     - 0.105 to 0.275 ns
    * - typical
-     - 1.610 ns
-     - 0.277 ns
-     - 0.051 to 0.160 ns
+     - 1.606 ns
+     - 0.282 ns
+     - 0.053 to 0.163 ns
    * - fast
-     - 1.091 ns
-     - 0.182 ns
-     - 0.024 to 0.097 ns
+     - 1.089 ns
+     - 0.187 ns
+     - 0.025 to 0.101 ns
 
-Release 1.2's tree is release 1.1's (R30: 2.551, 1.615 and 1.095 ns latest
-sink, 0.438, 0.282 and 0.186 ns skew); its routed ECO's buffers moved the
-figures by 5 ps at most. Release 1.1 clocks the registers 0.041 ns later at
-the slow corner than release 1.0.1 (latest sink 2.510 ns in R26), 0.021 ns later at the typical
-corner (1.594 ns) and 0.005 ns later at the fast corner (1.090 ns). Its banks
-lead by less at the fast corner (0.024 ns at the least, against 0.053 ns),
-and its skew is 0.049 ns smaller at the slow corner. If your chip balanced
-its tap to release 1.0.1, balance it again to release 1.1's Liberty views,
-which carry these latencies. The worst clock-pin slew is 78.8 ps at the
-typical corner (63 ps in R26), against sign-off's limit of 150 ps.
+Release 1.2 (R35) read 2.548, 1.610 and 1.091 ns latest sink, 0.436, 0.277
+and 0.182 ns skew, and bank leads of 0.102 to 0.273 ns at the slow corner.
+Release 1.3 builds its clock tree in the same way; its layout differs from
+release 1.2's after the clock tree stage, and the figures moved by
+25 ps at most. The cause of each move was not traced. If your chip
+balanced its tap to an earlier release, balance it again to release 1.3's
+Liberty views, which carry these latencies. The worst clock-pin slew is
+76.5 ps at the typical corner (R37), against sign-off's limit of
+150 ps.
 
 Every figure is within its limit. The project checks measure ``core_clk``
 only. The latency of ``ahb_hclk`` is in the Liberty view.
@@ -445,13 +445,22 @@ which sign-off splits into six groups: the front-end, resistor, MIM, pad and
 seal rules (179 rules), the metal, via, fill and slot rules (88), and the
 latch-up rules LU.a, LU.d, LU.d1 and LU.c with LU.c1. The SRAMs are the
 kit's and are checked as black boxes, so every marker would lie in the
-block's own layout. Release 1.1's rev A and rev B passed the main deck in
-R30, and the extra rules with no marker in R32, where the latch-up rules LU.c
-and LU.c1 took 4 hours. Release 1.2's rev A and rev B passed both with no
-marker in R35 (862 rules; drc 3 h 14 min and 3 h 19 min). From release 1.2 on, the sign-off of each
+block's own layout. Release 1.3's rev A and rev B passed both with no
+marker in R37 (862 rules; drc 3 h 24 min and 3 h 31 min). The sign-off of each
 revision with ``--record`` in ``make signoff`` and ``make release`` runs the
 extra rules, and its drc line is the one in the release record. Sign-off's
 ``--release`` runs leave the extra rules out at this size.
+
+Antennas are judged twice. Sign-off's antenna check runs on each layout,
+and the project check ``make check-antenna-strict`` runs a copy of the kit's
+antenna deck, made at run time, that counts the SRAMs' own metal and gates and lets a driver or diode
+protect a gate only from the metal layer that joins the two. Every gate's
+cumulative ratio must stay under 200, as the kit's rule and the technology
+LEF give; a ratio up to 220 stands and is listed. Each SRAM signal input,
+and each gate that an SRAM output drives, has an ``sg13g2_antennanp`` diode
+in front of it on its net. Release 1.3 has no gate at or over 200 in either
+revision (R37). Release 1.2's layout breaks the rule at ten SRAM inputs
+(ratios of 224 to 268, R36), because it has no such diodes.
 
 Density is not checked. The block carries no metal or active fill of its
 own, and the chip fills around and over it. Fill the chip, the block's area
@@ -569,10 +578,10 @@ Hand-off views
 
 Each revision has the same set of views, written from its own final
 database. The first checksum table holds the views of both revisions of
-release 1.2, as R35 wrote them from rev A's final database and the rev B
-database made from it in the same run. The second holds release 1.1's views
-of R30, for chips built on release 1.1, and the third release 1.0.1's views
-of R26, which carry dates in the GDS and SPEF files.
+release 1.3, as R37 wrote them from rev A's final database and the rev B
+database made from it in the same run. The next hold release 1.2's views of
+R35, release 1.1's of R30 and release 1.0.1's of R26, for chips built on
+them; release 1.0.1's GDS and SPEF files carry dates.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +612,11 @@ of R26, which carry dates in the GDS and SPEF files.
      - ``zsu_func.sdc``, ``zsu_shift.sdc``
      - constraints of the functional and the scan shift mode
 
-Every view of releases 1.1 and 1.2 is written the same way by two builds of one
-commit, so you can check a rebuild against the checksum table file by file.
+Two builds of one commit write the same views, so you can check a rebuild
+against the checksum table file by file. For releases 1.1 and 1.2 every view
+was compared so; for release 1.3 two clones wrote the same final database,
+scan netlist, DEF, GDS and SPEF files (R37), and the LEF, Liberty and SDC
+views were written by the release run alone.
 The flow writes the GDS without dates: KLayout reads the merged layout that
 ORFS writes and writes it again as ``final.gds`` with zero in the date fields
 of the library and of every cell, and keeps the library name (``LIB``), the
@@ -648,7 +660,130 @@ The checksums below are written by ``scripts/handoff_table.sh``, which takes
 the run's name and one REVISION=DIRECTORY pair per revision and fails when a
 view is missing::
 
-   scripts/handoff_table.sh R35 A=build/zsu/handoff B=build/zsu_revb/handoff
+   scripts/handoff_table.sh R37 A=build/zsu/handoff B=build/zsu_revb/handoff
+
+.. list-table:: View checksums of release 1.3 (R37)
+   :header-rows: 1
+   :widths: 16 16 8 8 52
+
+   * - view
+     - file
+     - rev
+     - run
+     - sha256
+   * - GDS
+     - ``zsu.gds``
+     - A
+     - R37
+     - ``651fac212829e0e120c89bdc55262e6b2fe0c6d148f57f8beb90765a7c3e09f6``
+   * - abstract LEF
+     - ``zsu.lef``
+     - A
+     - R37
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - A
+     - R37
+     - ``4e0430756d727a7186285d63641b459900d1822cc017acd82141ed662fcfbef3``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - A
+     - R37
+     - ``39a62b91de4d6d7f9e866aa3e0a1bc546d9d1c71098c08aa4a6739936f20d778``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - A
+     - R37
+     - ``565dfbc96bf48a912266109c983bec472b2ec0379948b5523ded7d13950425f6``
+   * - scan netlist
+     - ``zsu.v``
+     - A
+     - R37
+     - ``7a7930cf115d4795c06945d2c1873ea59fd6e6f4c4f14832032759a4d1e20033``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - A
+     - R37
+     - ``a61a5fe973c324ff871d0847b935a9386140bdcdb4cb21d5663180b86477b85f``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - A
+     - R37
+     - ``e6b024fdd2af328307fa561f865331b6a8cdb2f21859b67ddc0510fc16efd92d``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - A
+     - R37
+     - ``a7f8d921a7e735c1cf7b37e7ace743e222f73e97656f24e4b346bffa91624ad4``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - A
+     - R37
+     - ``82ef91cbd83a122b2d5c83869f26bfc707314468d244e1e46297b99e6cc902a6``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - A
+     - R37
+     - ``ca4903eddb08da7a34a7ab274673adf66d975c1931cf30d067b38347b56fae47``
+   * - GDS
+     - ``zsu.gds``
+     - B
+     - R37
+     - ``8c02a89e7eaec413a478a2268df695858f429a9e5e0006a8d4bc68c9f6dc1639``
+   * - abstract LEF
+     - ``zsu.lef``
+     - B
+     - R37
+     - ``54ac9541904345673d829e5ff34630fca9eeae167db6d208627ba4491f3760ee``
+   * - Liberty, slow
+     - ``zsu_slow.lib``
+     - B
+     - R37
+     - ``c2e52e69c675e9ed69a29c22a68864c89e9c7603db427adc69b4197142f1e7c9``
+   * - Liberty, typical
+     - ``zsu_typ.lib``
+     - B
+     - R37
+     - ``107db0d0afa9c8483398efa914140b1c38450811ac222bea558293f87b36a5ee``
+   * - Liberty, fast
+     - ``zsu_fast.lib``
+     - B
+     - R37
+     - ``40fd5dadd05051bde9d5c7442f0d450fcd26eb7bbdc0749cd52f2ef25c6b12c4``
+   * - scan netlist
+     - ``zsu.v``
+     - B
+     - R37
+     - ``25241dabcc1e889a5178975331b58bc5516f53129ede058f91b79f41b27a7466``
+   * - SPEF, slow
+     - ``zsu_slow.spef``
+     - B
+     - R37
+     - ``a359a002a928c76171b96897d4e0a2163d73be18548f0cd8f8e5c422618e4e57``
+   * - SPEF, typical
+     - ``zsu_typ.spef``
+     - B
+     - R37
+     - ``719391cc2122b5c8f6d1546263a3982b323304d92a0a089997f8043b6437e0c8``
+   * - SPEF, fast
+     - ``zsu_fast.spef``
+     - B
+     - R37
+     - ``ba91f29f158d58404ff8ea3933337fa05a504b3f4a95b3b997b0913dc727e8de``
+   * - SDC, functional
+     - ``zsu_func.sdc``
+     - B
+     - R37
+     - ``0aab5362f601d8cd0078f24356e3e643f8e20c8247eb7edf2d2fcc6760129e08``
+   * - SDC, scan shift
+     - ``zsu_shift.sdc``
+     - B
+     - R37
+     - ``b453aaa597bc2a9709af7414bf6e059d6f0d5fb762ce6566de21b8ca34393d9e``
+
+Release 1.2's layout breaks the kit's antenna rule at ten SRAM inputs when
+the SRAMs' own metal and gates are counted (`Layout rules`_).
 
 .. list-table:: View checksums of release 1.2 (R35)
    :header-rows: 1

@@ -485,10 +485,10 @@ In scan shift (``test_mode`` = 1) both synchronizers are bypassed, so each
 reset pin clears and releases the flops of its domain directly. The core
 domain is then up at the second ``core_clk`` edge after the release of
 ``core_rst_n``, or can be at the third when the release comes less than
-2.45 ns before the first edge, both at the pins: the recovery time of the
+2.71 ns before the first edge, both at the pins: the recovery time of the
 reset flops plus the spread of the reset net against the clock tree, at the
-slow corner (release 1.2's layout, ``make reset-window``, R35). The reset
-flops all leave reset at one edge only when the release also comes 0.97 ns
+slow corner (release 1.3's layout, ``make reset-window``, R37). The reset
+flops all leave reset at one edge only when the release also comes 0.94 ns
 or more after the edge before it. An access whose address phase is
 taken at the third ``ahb_hclk`` edge after the edge at which the core domain
 is up, or later, ends OKAY.

@@ -530,7 +530,7 @@ or Metal3. ``flow/macro_diodes.tcl`` adds the diodes ahead of the pre-route
 repairs in ``flow/route_fill.tcl`` and again after them, and each routed ECO
 round gives a new one to a pin whose diode a repair moved to another net. A
 diode serves the pins of its net within 30 um; a new one serves those within
-10 um of the spot that it is put at, before legalization. In R36 this put
+10 um of the spot that it is put at, before legalization. In R37 (release 1.3, as in R36) this put
 3,028 diodes on the 3,768 pins (3,440 SRAM inputs, 2,824 of them tied, and
 328 gates on SRAM outputs), about 16,500 um\ :sup:`2`. Legalization left 35
 pins, around the address and control pins in the middle of an SRAM's pin

@@ -455,6 +455,20 @@ shown before any hold repair, which happens after the clock tree.
      - 0
      - 0 (main deck; extra rules not run)
      - 781,420
+   * - R37
+     - 5985dc1
+     - ``make release`` from an empty build folder, a second clone's
+       ``make final`` beside it (``make compare-build`` PASS),
+       both revisions ``SIGNOFF PASS`` with ``--record`` (the kit's extra DRC
+       rules included, no marker) and ``--release``, every project check,
+       ``check-antenna-strict`` among them, ``release: PASS``; release 1.3
+     - 1,500 um
+     - +0.060 (sign-off)
+     - 0.00
+     - +0.080 (fast, sign-off)
+     - 0
+     - 0 (main deck and extra rules)
+     - 781,417
 
 ``history.rst`` tells the history of releases 1.0 (R20) and 1.0.1 (R21 to
 R26) from these runs, and gives the open items of the README in full.
@@ -544,15 +558,21 @@ Records:
   ``--record`` run and copied here unchanged.
 * ``r36_macro_diodes.rst`` (R36): the diodes at the SRAM pins, and the
   antenna check on main's layout and on release 1.2's.
+* ``r37_release.rst`` (R37): the release run of release 1.3, its layout
+  from two clones, and release 1.2 beside it.
+* ``r37_power_breakdown.txt`` (R37): power and area by kind of cell of
+  release 1.3's rev A, written by ``make power-breakdown`` in R37's
+  ``--record`` run and copied here unchanged.
 
 ``revb_base_xor.txt`` and ``spare_map.png`` are rev B's base-layer XOR
 summary and spare map of R30, written by ``make revb-xor`` and ``make
 revb-spare-map`` and copied here unchanged. The versions of R8B, R13 and R20
 are in the history of these files.
 
-``r34_routed.png`` is the final layout of R34's first clone, release 1.2's
-layout, written by ``make final`` as build/zsu/final.png and reduced the
-same way as the pictures below.
+``r37_routed.png`` is the final layout of R37, release 1.3's layout,
+written by ``make final`` as build/zsu/final.png and reduced the same way as
+the pictures below. ``r34_routed.png`` is release 1.2's layout (R34's first
+clone).
 
 ``placed.png`` is the placed layout and ``routed.png`` the final layout of
 R29's first clone, the layout of release 1.1 (R30). ``make final`` wrote

@@ -154,8 +154,8 @@ the same files again and signed off release 1.2 at 45.38 mW and 766,040
 um\ :sup:`2`, the extra rules with no marker, and every SRAM input at
 +0.079 ns or more (r35_release.rst).
 
-After release 1.2 (R36)
------------------------
+Release 1.3 (R36 and R37)
+-------------------------
 
 Release 1.2's layout breaks the kit's antenna rule at ten SRAM inputs, at
 ratios of 224 to 268 against 200, when the SRAMs' own metal and gates are
@@ -164,10 +164,15 @@ joins it. ``check_antennas`` does not see the macros' metal and gates, and
 the kit's deck counts a net with a driver anywhere on it as protected. From
 14927e4 the flow puts a diode in front of every SRAM signal input and beside
 every gate on an SRAM output, and the project check ``check-antenna-strict``
-runs the deck in that way. R36 built rev A's layout with them (3,028 diodes)
-and found no gate at or over 200; on release 1.2's GDS the same check found
-the ten inputs (``r36_macro_diodes.rst``). No release has been made with the
-diodes.
+runs the deck in that way on both revisions. R36 built rev A's layout with
+them (3,028 diodes) and found no gate at or over 200; on release 1.2's GDS
+the same check found the ten inputs (``r36_macro_diodes.rst``). R37, ``make
+release`` at 5985dc1 from an empty build folder beside a second clone that
+built the same files, signed off release 1.3 at 45.35 mW and 781,417
+um\ :sup:`2`, the extra rules with no marker, and no gate at or over 200 in
+either revision (``r37_release.rst``). Its cells take 15,377
+um\ :sup:`2` more than release 1.2's (the diodes 16,471 more, by
+``r37_power_breakdown.txt``), and slow setup is +0.060 ns against +0.183 ns.
 
 Open items in full
 ------------------
@@ -246,7 +251,10 @@ Building and repeating
   the same file at every stage to the final DEF, and a CI clone placed with
   8 threads wrote the same placed database. Past placement, builds with
   another thread count, or whose environment differs in other ways than its
-  path, were not compared.
+  path, were not compared. In R37 the two clones' ``synth.v`` files held
+  the same lines, but two ``sg13g2_buf_1`` cells of lane 1's count nets
+  stood in another order in the second; both placed the same database and
+  every later file was the same (``r37_release.rst``).
 * ``make model`` needs the Debian package ``rumur``
   (``apt-get install rumur``), which the project does not install. The model
   runner fails with an install hint when it is missing.
@@ -277,14 +285,20 @@ These are still true, but they matter only to someone who changes the flow.
   scripts/rc_compare.tcl load the Liberty views in the same way, and
   flow/evaluator_fanout.tcl collects a cluster's members in two places. They
   were left so that the flow files of release 1.0.1 stay those of 487e83d.
-* Scan-shift reset release (R35): at the slow corner the reset flops need
-  the release of ``core_rst_n`` 2.446 ns before a ``core_clk`` edge at the
-  pins (recovery), and 137 of the 415 flops that the bypassed reset reaches
-  would take a release up to 0.971 ns after an edge at that edge (removal),
-  so a release in that window leaves the flops at two edges.
+* Scan-shift reset release (R37): at the slow corner the reset flops need
+  the release of ``core_rst_n`` 2.705 ns before a ``core_clk`` edge at the
+  pins (recovery), and some of the 415 flops that the bypassed reset reaches
+  would take a release up to 0.931 ns after an edge at that edge (removal),
+  so a release in that window leaves the flops at two edges. In release 1.2
+  (R35) the figures were 2.446 and 0.971 ns, with 137 flops in the window.
   ``make reset-window`` prints both figures at each corner.
-* Shift-mode setup at the slow corner reads +3.240 ns in release 1.2's rev A
-  against +3.994 ns in release 1.1 (R30). R35's sign-off report for shift at
+* Shift-mode setup at the slow corner reads +2.983 ns in release
+  1.3's rev A (R37), +3.240 ns in release 1.2's and +3.994 ns in release 1.1
+  (R30). R37's rev A report for shift at the slow corner (``--record`` run)
+  gives the same kind of path as R35's: ``core_rst_n`` through the scan
+  bypass to ``RESET_B`` of ``u_tile_engine.shd_data[30]``, arrival 4.096 ns
+  and recovery 0.420 ns, with three ``sg13g2_buf_1`` fan-out stages taking
+  3.12 ns at slews up to 1.32 ns. R35's sign-off report for shift at
   the slow corner was read on both revisions: the five worst endpoints are
   all the 7.5 ns maximum-delay check from ``core_rst_n``, through the scan
   bypass of the core reset synchronizer, to ``RESET_B`` of
